@@ -1,0 +1,425 @@
+Interface
+=========
+
+This document gives what is seen at the ports of ``xtc_top`` and of the
+hardened tile ``xtc_tile``, and at the registers behind the AHB-Lite slave.
+It is complete enough to verify the block from. The number formats and the
+arithmetic are in the specification, section Number formats.
+
+Cycles are counted on ``clk``. A value presented in cycle *n* is set up
+before rising edge *n*+1 of ``clk`` and sampled there. A registered output
+written at edge *n* is visible during cycle *n*.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 6 8 66
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz, pin at the west end of the south edge
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``tx_valid``
+     - in
+     - 1
+     - clk
+     - the symbols of this cycle are valid
+   * - ``tx_sym``
+     - in
+     - 32
+     - clk
+     - symbol code of pair *p*, phase *f* at bits [8p+4f +: 4]
+   * - ``adc_valid``
+     - in
+     - 1
+     - clk
+     - the samples of this cycle are valid
+   * - ``adc_data``
+     - in
+     - 80
+     - clk
+     - ADC sample of pair *p*, phase *f* at bits [20p+10f +: 10]
+   * - ``err_valid``
+     - in
+     - 1
+     - clk
+     - the error signs of this cycle are valid
+   * - ``err_sign``
+     - in
+     - 8
+     - clk
+     - error sign of pair *p*, phase *f* at bit [2p+f], 1 means negative
+   * - ``out_valid``
+     - out
+     - 1
+     - clk
+     - cancelled samples valid
+   * - ``out_data``
+     - out
+     - 96
+     - clk
+     - cancelled sample of pair *p*, phase *f* at bits [24p+12f +: 12],
+       zero while ``out_valid`` is low
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - fabric clock, 250 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - hclk
+     - fabric reset, active low, deasserted on a rising edge of ``hclk``
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``,
+       ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - hclk
+     - AHB-Lite slave inputs
+   * - ``hreadyout``, ``hrdata[31:0]``, ``hresp``
+     - out
+     -
+     - hclk
+     - AHB-Lite slave outputs
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - test mode, holds both synchronized core resets inactive
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 108
+     -
+     - scan chains; chain 6t+i is chain *i* of tile *t*, chains 96 to 106
+       are the top's own on ``clk`` and chain 107 is the top's own on
+       ``hclk``
+
+Tile *t* is the tile in row *v* (victim pair) and column *a* (aggressor
+pair), with *t* = 4v + a. In functional mode ``scan_en`` and ``test_mode``
+are held low and ``scan_in`` is ignored.
+
+Data path
+---------
+
+Pair *p* transmits two symbols per cycle and receives two samples per cycle.
+Phase 0 is the earlier of the two. The symbols of pair *p* presented in a
+cycle are those transmitted at the same time as the first sample of their
+echo, which is presented in the same cycle on ``adc_data``.
+
+A cycle with ``tx_valid`` low puts an invalid slot into every pair's symbol
+history, whose product and adaptation term are zero. The symbol histories
+advance in every cycle after reset, whatever ``tx_valid`` and ``adc_valid``
+are.
+
+``adc_valid`` qualifies the output and the adaptation only. The samples
+presented in cycle *n* appear on ``out_data`` in cycle *n* + 9, with
+``out_valid`` equal to the ``adc_valid`` of cycle *n*. The latency is 9
+cycles in every case, so the output can be checked against the reference
+model cycle by cycle. With ``adc_valid`` low, ``out_valid`` and ``out_data``
+are zero nine cycles later.
+
+For the samples of pair *v* presented in cycle *n*, sample 2n+f of the pair,
+the block computes the residual
+
+  r = 64 x adc - sum over a of P_va(2n+f)
+
+where P_va(j) is the sum over taps k = 0 to TAPS-1 of L_a(j-k) x
+c_va,k[15:4], L_a(j) is the line level of symbol *j* of pair *a*, or 0 for
+an invalid slot, and c_va,k is coefficient *k* of tile 4v+a as it stands in
+cycle *n* + 3. The output is r / 16, rounded to nearest with ties to even
+and saturated to -2048 to 2047.
+
+Adaptation
+----------
+
+The error signs presented in cycle *d* refer to the cancelled samples that
+left on ``out_data`` in cycle *d* - ERR_LAG, where ERR_LAG is the core-side
+configuration value (0 to 31). Those samples came from the inputs of cycle
+*m* = *d* - ERR_LAG - 9.
+
+When ``err_valid`` is high in cycle *d*, ``adc_valid`` was high in cycle
+*m*, and tile *t* is not frozen, every coefficient of the tile is updated as
+
+  c_k = sat16(c_k + 2^STEP x (e_0 x x_0,k + e_1 x x_1,k))
+
+where e_f is -1 for ``err_sign`` bit 1 and +1 for bit 0 of the tile's victim
+pair, and x_f,k is the sign of the slot that fed tap *k* for sample 2m+f of
+the tile's aggressor pair: +1 for a valid slot with a code of 0 to 7, -1 for
+a valid slot with a code of -8 to -1, and 0 for an invalid slot. sat16
+limits to -32768 to 32767. The new value is in place from cycle *d* + 5, so
+the samples presented in cycle *d* + 2 and later use it. In any other cycle
+the coefficients hold.
+
+Adaptation stops at every error that refers to inputs presented before the
+last core reset ended, because the reset clears the sign and valid history.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - reset
+     - clears
+     - leaves
+   * - ``rst_n`` low (core)
+     - symbol and sign histories, the valid pipeline, every coefficient,
+       STEP and FREEZE of every tile, ERR_LAG, the core side of the mailbox
+     - the AHB registers
+   * - ``hresetn`` low (fabric)
+     - the AHB registers and the fabric side of the mailbox
+     - the coefficients and all core-side configuration; the canceller
+       goes on cancelling and adapting
+
+``rst_n`` is synchronized to ``clk`` by three flip-flops and then passes
+three register levels, so every core register leaves reset at the same
+edge. Counting the rising edges of ``clk`` after ``rst_n`` rises as 1, 2,
+and so on, the inputs sampled at edges 1 to 6 are ignored and the inputs
+sampled at edge 7 are the first accepted. The same counting applies to
+assertion: edges 1 to 6 after ``rst_n`` falls still process normally and
+reset acts from edge 7. A low pulse of ``rst_n`` must span at least one
+rising edge of ``clk`` with setup time to act. While the core is in reset,
+``out_valid`` and ``out_data`` are zero.
+
+``hresetn`` is the fabric domain's synchronous reset. The first AHB transfer
+whose address phase is sampled at a rising edge of ``hclk`` with
+``hresetn`` high is accepted. While ``hresetn`` is low no transfer is
+accepted and ``hreadyout`` is high with ``hresp`` OKAY.
+
+Reset values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - reset value
+   * - every coefficient
+     - 0
+   * - STEP, FREEZE of every tile
+     - 4, 0
+   * - ERR_LAG
+     - 0
+   * - MB_CMD, MB_WDATA, MB_RDATA
+     - 0
+   * - MB_STATUS
+     - BUSY until the core's acknowledge is seen low, otherwise 0 apart
+       from CORE_NOT_READY, which follows the core
+
+AHB-Lite slave
+--------------
+
+The slave answers every transfer with ``hsel``, ``hready`` and
+``htrans[1]`` high. A transfer that is accepted gets OKAY with no wait
+state. Read data is driven in the data phase. Write data is taken at the end
+of the data phase, and a read in the next transfer returns the new value. A
+transfer with ``htrans[1]`` low (IDLE or BUSY) gets OKAY and has no effect.
+
+A transfer gets the two-cycle ERROR response (first cycle ``hreadyout`` low
+and ``hresp`` high, second cycle both high) and has no effect when any of
+these holds:
+
+- ``hsize`` is not 3'b010 (word), or ``haddr[1:0]`` is not 0
+- ``haddr`` is not one of the four registers below
+- it writes MB_RDATA
+- it writes MB_CMD while BUSY is set or the core is not ready
+- it writes MB_CMD with a TARGET above 16
+
+``hrdata`` is zero outside a read data phase.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 64
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x000
+     - MB_CMD
+     - R/W
+     - [4:0] ADDR, [12:8] TARGET, [16] WRITE (1 write, 0 read); other bits
+       read 0. A write that is accepted starts a command. A read returns the
+       last accepted command.
+   * - 0x004
+     - MB_WDATA
+     - R/W
+     - [15:0] write data; other bits read 0
+   * - 0x008
+     - MB_RDATA
+     - R
+     - [15:0] data of the last read command that completed; other bits read 0
+   * - 0x00C
+     - MB_STATUS
+     - R/W
+     - [0] BUSY, [1] DONE, [2] ABORTED, [3] CORE_NOT_READY, [4] CORE_RESET.
+       Writing 1 to bit 4 clears CORE_RESET, other bits are read only.
+
+Targets and their addresses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - TARGET
+     - ADDR
+     - item
+   * - 0 to 15
+     - 0 to TAPS-1
+     - coefficient ADDR of tile TARGET, 16 bits
+   * - 0 to 15
+     - 31
+     - control word of tile TARGET: [3:0] STEP, [4] FREEZE
+   * - 16
+     - 0
+     - ERR_LAG, [4:0]
+   * - any other
+     -
+     - reads return 0, writes have no effect
+
+Mailbox
+-------
+
+An accepted command sets BUSY and clears DONE and ABORTED. The command and
+the current MB_WDATA are copied into holding registers at that point, so
+MB_WDATA can be rewritten at once without changing the command in flight.
+When the core has executed the command, BUSY clears and DONE sets. A read
+command loads MB_RDATA with the value as it stood after the last completed
+update. With ``clk`` running at 1.0 GHz, BUSY clears within 20 cycles of
+``hclk`` after the command was accepted.
+
+The core is ready when it is out of reset and has seen the fabric's request
+low since its reset ended. CORE_NOT_READY is set while the fabric sees the
+core not ready, either from the core's ready level or from its own copy of
+``rst_n``, and then CORE_RESET sets and stays set until it is cleared by
+software or by a fabric reset. A core reset shorter than three ``hclk``
+periods with no command pending can go unseen by the fabric.
+
+A command that is pending when the core becomes not ready is withdrawn: BUSY
+clears, ABORTED and CORE_RESET set, and the command has no effect after the
+reset. With ``clk`` stopped and ``rst_n`` low, CORE_NOT_READY reads 1 and
+every write of MB_CMD gets ERROR.
+
+Requests that can meet
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - configuration write to a coefficient in the cycle of an LMS update
+       of the same coefficient
+     - the write wins, and that update is lost
+   * - configuration read in the cycle of an LMS update of the same
+       coefficient
+     - the read returns the value from before that update
+   * - MB_CMD write while BUSY
+     - ERROR, no effect
+   * - MB_WDATA write while BUSY
+     - accepted, the command in flight keeps its data
+   * - command pending at a core reset, not yet executed
+     - ABORTED, no effect after the reset
+   * - command executed just before a core reset
+     - DONE or ABORTED, depending on which the fabric sees first; the reset
+       clears the effect in either case
+   * - command in flight at a fabric reset
+     - executed or not, order free; the mailbox is BUSY after the reset until
+       the core's acknowledge has fallen
+   * - core reset alone in mid-traffic
+     - output invalid and zero from edge 7 after ``rst_n`` falls until the
+       pipeline has refilled; AHB registers keep their values
+   * - fabric reset alone in mid-traffic
+     - cancelling and adapting go on; AHB registers return to reset values
+   * - AHB transfer in the first cycle after ``hresetn`` rises
+     - accepted
+   * - transfer on ``tx``, ``adc`` or ``err`` at edge 7 after ``rst_n``
+       rises
+     - accepted
+
+Tile ports
+----------
+
+The tile is reached only through the top. Its ports are given for the
+integration of the hardened block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 8 68
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst``
+     - in
+     - 1
+     - synchronous reset, active high, after the first level of the top's
+       reset tree; the tile adds two levels
+   * - ``sym_valid``, ``sym_data``
+     - in
+     - 2, 8
+     - valid bit and code of each symbol of the aggressor pair, phase *f* at
+       bit *f* and bits [4f +: 4] (west edge)
+   * - ``sgn_valid``, ``sgn_data``, ``sgn_sample``
+     - in
+     - 2, 2, 1
+     - the sign history input: valid bits and signs (1 negative) of the
+       symbol pair that the error signs of the same cycle refer to, and
+       that pair's ``adc_valid`` (west edge)
+   * - ``err_valid``, ``err_sign``
+     - in
+     - 1, 2
+     - error signs of the victim pair (east edge)
+   * - ``psum``
+     - out
+     - 42
+     - partial sums, phase *f* at [21f +: 21] (east edge)
+   * - ``cfg_sel``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 1, 5, 16
+     - configuration access, one cycle long (north edge)
+   * - ``cfg_rdata``
+     - out
+     - 16
+     - read data, loaded two cycles after a read with ``cfg_sel`` high is
+       presented and held until the next read (north edge)
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - scan shift enable, test mode (south edge)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 6, 6
+     - scan chains (south edge)
+
+Symbols presented on ``sym_*`` in cycle *n* enter the tile's input register
+at edge *n* + 1. Their products are registered at edge *n* + 2 and the
+partial sums leave on ``psum`` in cycle *n* + 4. Error signs presented on
+``err_*`` in cycle *d* change the coefficients from cycle *d* + 3. A
+configuration write presented in cycle *n* is in place from cycle *n* + 2.
