@@ -221,8 +221,9 @@ Reset values:
    * - MB_CMD, MB_WDATA, MB_RDATA
      - 0
    * - MB_STATUS
-     - BUSY until the core's acknowledge is seen low, otherwise 0 apart
-       from CORE_NOT_READY, which follows the core
+     - BUSY for at least three ``hclk`` cycles and until the core's
+       acknowledge is seen low, CORE_NOT_READY and CORE_RESET as the core
+       is seen, otherwise 0
 
 AHB-Lite slave
 --------------
@@ -311,14 +312,37 @@ update. With ``clk`` running at 1.0 GHz, BUSY clears within 20 cycles of
 The core is ready when it is out of reset and has seen the fabric's request
 low since its reset ended. CORE_NOT_READY is set while the fabric sees the
 core not ready, either from the core's ready level or from its own copy of
-``rst_n``, and then CORE_RESET sets and stays set until it is cleared by
-software or by a fabric reset. A core reset shorter than three ``hclk``
-periods with no command pending can go unseen by the fabric.
+``rst_n``. CORE_RESET sets whenever CORE_NOT_READY is set and stays set
+until software clears it, or until a fabric reset while the core is ready.
+A write that clears it while the core is not ready has no effect. After
+power-up CORE_RESET therefore reads 1, and software clears it once the core
+is ready. A core reset shorter than three ``hclk`` periods with no command
+pending can go unseen by the fabric.
 
 A command that is pending when the core becomes not ready is withdrawn: BUSY
 clears, ABORTED and CORE_RESET set, and the command has no effect after the
-reset. With ``clk`` stopped and ``rst_n`` low, CORE_NOT_READY reads 1 and
-every write of MB_CMD gets ERROR.
+reset. After ABORTED the content of MB_RDATA is not defined, because the
+read data can have been taken before the withdrawal. With ``clk`` stopped
+and ``rst_n`` low, CORE_NOT_READY reads 1 and every write of MB_CMD gets
+ERROR.
+
+A fabric reset cuts short any command in flight. The mailbox then stays BUSY
+for at least three ``hclk`` cycles and until the core's acknowledge is seen
+low. This covers a request that the core has already taken while ``clk``
+runs at its functional rate. With ``clk`` stopped or much slower, a command
+cut short by a fabric reset can still be executed after BUSY has cleared,
+so software must not depend on that case.
+
+Configuration changes
+---------------------
+
+A change of ERR_LAG takes effect at once in the sign delay, but the tiles'
+sign histories hold signs aligned to the old value for up to TAPS/2 cycles.
+Adaptation in the 32 cycles after an ERR_LAG command completes is not
+defined, so software sets FREEZE in every tile before it changes ERR_LAG and
+clears it afterwards. A write of STEP or FREEZE can act on updates already in
+the tile's pipeline, up to three cycles before the write is in place; which
+updates it catches is not defined.
 
 Requests that can meet
 ----------------------
@@ -345,8 +369,10 @@ Requests that can meet
      - DONE or ABORTED, depending on which the fabric sees first; the reset
        clears the effect in either case
    * - command in flight at a fabric reset
-     - executed or not, order free; the mailbox is BUSY after the reset until
-       the core's acknowledge has fallen
+     - executed or not, order free; the mailbox is BUSY after the reset as
+       the section Mailbox says
+   * - write of STEP or FREEZE while updates are in the tile's pipeline
+     - the last three updates may or may not see the new value
    * - core reset alone in mid-traffic
      - output invalid and zero from edge 7 after ``rst_n`` falls until the
        pipeline has refilled; AHB registers keep their values

@@ -1,0 +1,10 @@
+XTC canceller
+=============
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review

@@ -1,0 +1,649 @@
+Specification
+=============
+
+XTC is the joint echo and NEXT canceller of a four-pair 25GBASE-T PHY. It is
+hardened as one ASAP7 macro that closes at 1.0 GHz at the SS corner (0.63 V,
+100 C). Each pair *p* (0 to 3) transmits PAM16 symbols and receives ADC
+samples at 2,000 MBd. The block takes two symbols and two samples of each
+pair in a core cycle and returns two cancelled samples of each pair per
+cycle, at a fixed latency of 9 cycles.
+
+The canceller is a 4x4 array of identical tiles and a top level. The tile in
+row *v* and column *a* models the path from aggressor pair *a* to victim pair
+*v*. The diagonal tiles cancel echo and the others cancel NEXT. The top sends
+pair *a*'s symbols up column *a* and victim *v*'s error signs along row *v*.
+For each victim it subtracts the four partial sums of the row from the
+aligned ADC sample, rounds and saturates. The taps cover the near-end
+reflection span. The cable tail is cancelled outside this block.
+
+The design has two levels, used as the names of the modules, the sign-off
+configurations and the build folders:
+
+- ``xtc_tile``, hardened once and placed 16 times
+- ``xtc_top``, which holds the 16 tile instances and the top's own logic
+
+The ports, the cycle timing, the registers and the resets as seen from
+outside are given in the document Interface, which is binding for the RTL,
+the reference model and the testbench. This document gives the design behind
+them.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - quantity
+     - format
+   * - symbol
+     - 4-bit two's complement code *s*, -8 to 7, standing for the odd PAM16
+       line level L = 2s+1 (-15 to 15)
+   * - symbol slot
+     - L of a valid symbol, or 0 for a slot in which ``tx_valid`` was low
+   * - ADC sample
+     - 10-bit two's complement
+   * - coefficient
+     - 16-bit two's complement, of which the taps use bits [15:4] as a
+       12-bit signed value c
+   * - tap product
+     - c x L, formed as 2 x (s x c) + c, 16-bit signed, exact
+   * - partial sum
+     - 21-bit signed, exact sum of the tap products of one tile for one sample
+   * - residual
+     - 64 x ADC sample minus the four partial sums of the row, 24-bit signed,
+       exact
+   * - cancelled sample
+     - residual / 16, rounded to nearest with ties to even, saturated to
+       -2048 to 2047
+
+The widths follow from the extremes of the operands.
+
+- The largest product magnitude is 2048 x 15 = 30,720, which needs 16 bits.
+- A partial sum of 28 full-scale taps is at most 28 x 30,720 = 860,160. The
+  21-bit range (magnitude up to 1,048,576) holds 34 full-scale products, so it
+  covers the accepted range of TAPS with margin and the sum is never clipped.
+- The residual is formed from a 10-bit sample scaled by 64 and four 21-bit
+  sums. Its extremes are 64 x 511 + 4 x 1,048,576 = 4,227,008 and
+  -64 x 512 - 4 x 1,048,575 = -4,227,068, which fit 24 bits but not 23.
+  Sizing it for any 21-bit operand keeps the subtraction independent of TAPS.
+- The output LSB is 64 / 16 = 4 residual units, a quarter of an ADC LSB. The
+  12-bit output therefore spans the full ADC range with two bits of
+  fraction, and the division by 16 drops four bits that are rounded.
+
+The tap multiplies by the odd line level rather than by the code. Because
+L = 2s + 1, a product with the code would miss the term c of every valid tap
+(16 ADC LSB for one tap at c = 1024). That term does not depend on the data,
+so sign-sign LMS cannot remove it, and it switches with ``tx_valid``. Forming
+2 x (s x c) + c costs one extra row per tap in the adder tree.
+
+Tile
+----
+
+The tile has three parts, placed from west to east in the order of the data
+flow.
+
+Symbol delay line
+~~~~~~~~~~~~~~~~~
+
+The delay line holds the current symbol pair and the TAPS-1 older symbols of
+the aggressor pair, each with its valid bit. It advances in every cycle after
+reset, whatever ``tx_valid`` and ``adc_valid`` are, because echo is aligned in
+time and a stalled line would pair later samples with stale symbols. A
+slot whose ``tx_valid`` was low is invalid, and its product and its LMS term
+are zero. For sample *n* the tile computes
+
+  P(n) = sum over k = 0 to TAPS-1 of L(n-k) x c_k
+
+and both phases of a cycle use the same coefficients.
+
+Taps and adder trees
+~~~~~~~~~~~~~~~~~~~~
+
+Each tap forms the products of its coefficient with the two symbols that it
+reads in the cycle. The code is recoded into two radix-4 Booth digits, so a
+product is three rows: 2 x d0 x c, 8 x d1 x c and c, all zero for an invalid
+slot. Each phase therefore sums 3 x TAPS rows (72 at 24 taps) in an exact
+carry-save tree of 3:2 compressors, split over two stages, and one
+carry-propagate adder forms the 21-bit partial sum. The recoding is done
+next to the tap rather than in the delay line, so a delay-line bit drives
+only a few recoder inputs, and each recoded select drives the 13 selectors
+of one row, under the limit of 24 loads.
+
+Coefficient bank
+~~~~~~~~~~~~~~~~
+
+The bank holds TAPS coefficients of 16 bits, adapted by sign-sign LMS. In a
+cycle in which the aligned error signs are valid, the sample pair that they
+refer to was valid, and the tile is not frozen, each coefficient becomes
+
+  c_k = sat16(c_k + 2^STEP x (sgn e0 x sgn x0_k + sgn e1 x sgn x1_k))
+
+where x0_k and x1_k are the slots that fed tap *k* for the two samples that
+the errors refer to. The sign of a valid slot is the sign of its level (the
+MSB of *s*) and the sign of an invalid slot is 0, so a quiet transmitter
+leaves the bank unchanged. The signs and valid bits come from the tile's sign
+history, which is fed by the top's delayed copy of the symbol signs, together
+with the delayed sample-valid bit.
+
+The error signs and the adapt enable reach all TAPS x 16 coefficient bits.
+They are copied in a registered fan-out tree inside the tile, with no
+register driving more than 24 loads counted through buffers and inverters.
+The configuration bus is registered at the tile's north edge and copied the
+same way. The same load limit applies to all datapath and broadcast
+registers of both levels.
+
+Each tile has a control word at configuration address 31 with STEP (4 bits)
+and FREEZE (1 bit). A configuration write to a coefficient wins over an LMS
+update of the same coefficient in the same cycle.
+
+TAPS
+~~~~
+
+TAPS is the sizing parameter of the tile. It is 24 in this plan, may be set
+from 16 to 28, and is chosen after the first placement to bring the tile
+nearest 26,000 placed cells. It is a localparam of the tile, so the top
+instantiates the tile without overrides and the hardened views stay valid for
+all instances.
+
+Top
+---
+
+The top's own logic lies in strips along the west, east, north and south
+edges and in the channels between the tiles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - place
+     - contents
+   * - west strip
+     - input registers for ``tx_*`` and ``adc_*``, and the programmable
+       delay of each pair's symbol signs with their valid bits and the
+       sample-valid bit
+   * - channels
+     - column registers that re-time each pair's symbols and signs to its
+       column, the ADC alignment registers that carry each victim's samples
+       east along its row, repeaters and clock buffers
+   * - east strip
+     - ``err_*`` input registers and the row registers toward the tiles, the
+       partial-sum hop registers, the four-way sum, subtraction, rounding
+       and saturation, and the ``out_*`` registers
+   * - north strip
+     - the AHB-Lite slave, the mailbox, the clock-domain crossing and the
+       core-side control that drives the configuration bus of each column
+   * - south strip
+     - the ``rst_n`` synchronizers, the first level of the reset tree, the
+       root of the ``scan_en`` buffer tree and the scan ports
+
+The ``out_*`` registers are enabled by the incoming or the outgoing valid and
+load zero with an invalid sample, so ``out_data`` is zero while ``out_valid``
+is low.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - stage
+     - register
+     - place
+   * - 1
+     - ``tx`` and ``adc`` input registers
+     - west strip
+   * - 2
+     - column registers
+     - channel west of each column
+   * - 3
+     - tile input, delay-line head
+     - tile, west side
+   * - 4
+     - products, first compression
+     - tile
+   * - 5
+     - compression to two rows
+     - tile
+   * - 6
+     - carry-propagate add, partial-sum register
+     - tile, east side
+   * - 7
+     - partial-sum hop register; for column 3 also 64 x ADC minus its sum
+     - east strip
+   * - 8
+     - four-way sum and subtraction
+     - east strip
+   * - 9
+     - rounding, saturation, ``out_*`` registers
+     - east strip
+
+The latency from ``adc_data`` to ``out_data`` is 9 cycles, fixed, against the
+specification's limit of 13. The four spare stages are a reserve for timing.
+A stage may be added only with a timing report that shows the path it
+relieves. The latency then stays fixed at its new value, and the document
+Interface and the reference model change with it. The ADC samples are
+delayed by the alignment registers so that they reach stage 8 with their
+partial sums. The hop from the partial-sum register of column 0 to the east
+strip is about 250 um on M6, driven by repeaters in the channels, and it has
+a cycle to itself. Column 3 abuts the east strip, so its hop stage has time
+left and also subtracts its partial sum from the scaled ADC sample. Stage 8
+then adds four operands rather than five, and the ADC samples need one
+alignment register fewer.
+
+The error signs enter at the east edge, are re-timed once for their row and
+once at the tile, and change the coefficients five cycles after they are
+presented. ERR_LAG (0 to 31 cycles, in the core-side configuration) is the
+equalizer's latency from ``out_data`` to ``err_sign``. The west strip delays
+each pair's symbol signs, their valid bits and the sample-valid bit by the
+loop's fixed stages plus ERR_LAG. In the cycle when the error signs
+of sample pair *m* reach the update, the tile's sign history therefore holds
+the signs of the slots that formed pair *m* and whether pair *m* was valid.
+The delay line, the sign delay and the sign history advance in every cycle
+after reset and a reset clears them to invalid, so errors that refer to
+samples from before a reset change nothing.
+
+A change of ERR_LAG changes the sign delay at once, while the sign history in
+each tile still holds slots taken at the old lag until it has refilled, about
+TAPS/2 cycles after the new delay reaches the tile. Updates in that window
+mix the two lags. Software must therefore hold the tiles frozen from before
+the ERR_LAG write until at least 32 core cycles after that command is done.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 26 26
+
+   * - mode
+     - ``clk``
+     - ``hclk``
+     - ``scan_en``, ``test_mode``
+     - use
+   * - func
+     - 1.0 ns
+     - 4.0 ns
+     - 0, 0
+     - cancelling and adapting
+   * - shift
+     - 4.0 ns
+     - 4.0 ns
+     - 1, 1
+     - scan shift at 250 MHz
+
+``clk`` comes from the PHY PLL and enters at the west end of the south edge.
+``hclk`` is the 250 MHz fabric clock, asynchronous to ``clk``, and serves the
+AHB-Lite slave only. The only crossing is the mailbox's four-phase
+handshake, whose request and acknowledge levels each pass a two-flop
+synchronizer wrapper (``xtc_sync``), and the copy of ``rst_n`` into ``hclk``.
+
+Resets are synchronous inside each domain, because ASAP7 has no scan flop
+with an asynchronous reset. ``rst_n`` passes a three-flop synchronizer in
+``clk`` and then a registered tree of three levels to every core register,
+one level in the south strip and two more inside each tile and each strip,
+so that all core registers leave reset at the same edge and no reset
+register drives more than 24 loads. ``rst_n`` also passes a two-flop synchronizer into ``hclk``,
+so the fabric side knows that the core is in reset even while ``clk`` is
+stopped. ``hresetn`` is deasserted on an ``hclk`` edge, as AHB requires, and
+is used directly as the fabric domain's synchronous reset. The cycle counts
+and what each reset alone clears are given in the document Interface,
+section Resets.
+
+While ``test_mode`` is high the synchronized core resets are held inactive,
+so a shift cannot be disturbed by the reset tree.
+
+The mailbox's core side has a ready level, low from a core reset until the
+core has seen the request low, and executes a request only while ready. The
+fabric reads the core as not ready while the synchronized ready level or its
+own copy of ``rst_n`` is low, and withdraws a pending command as aborted.
+After a fabric reset the mailbox stays busy until no request is left in the
+core's synchronizer and the acknowledge has been seen low. Without that hold
+a request dropped by the reset could still be executed and acknowledged,
+and the late acknowledge would complete the next command before the core has
+run it.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates are the kit's ICG cells behind the wrapper ``xtc_clock_gate``,
+with the test enable tied to ``scan_en``. They gate the coefficient bank on
+adaptation and writes, the datapath stage registers on the valid pipeline,
+and the AHB registers on their write enables. Every gate's enable includes
+its local reset, so gated registers take their reset values.
+
+Scan
+~~~~
+
+Every flop is a scan flop (SDFH). The chains are stitched by location after
+the first global placement, hold at most 250 flops each and one clock each,
+and shift at 4.0 ns in both domains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - chains
+     - clock
+     - contents
+   * - 6t to 6t+5
+     - ``clk``
+     - the six chains of tile *t*, at most 1,500 flops
+   * - 96 to 106
+     - ``clk``
+     - the top's own core flops, at most 2,750
+   * - 107
+     - ``hclk``
+     - the top's own fabric flops, at most 250
+
+The tile holds about 1,000 to 1,300 flops at 24 taps, so six chains cover the
+accepted tap range. ``scan_en`` is distributed by a buffer tree from the
+south strip.
+
+Floorplan
+---------
+
+The outline is a rectangle of at most 1.3:1. The tiles are placed R0 in a
+4x4 array, column *a* from west to east and row *v* from south to north, so
+tile *t* = 4v + a. The channels between tiles are at most 12 um wide and as
+narrow as the top's cells, repeaters and halos allow. The floorplan, the pin
+placement and the tile placement are generated by a script from the tile
+size and the channel width.
+
+Tile size
+~~~~~~~~~
+
+Each tile is sized for 60% starting utilization of its placed cells. The
+mean cell area comes from the first synthesis, and the figures below are
+estimates until then. The flop area is the kit's SDFHx1 (0.3645 um2). The
+mean combinational area is taken as 0.10 um2, between a 3:2 compressor
+(FAx1, 0.204 um2) and a two-input gate (NAND2xp5, 0.058 um2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - figure
+     - formula
+     - estimate at 24 taps
+   * - tile cell area
+     - N_flop x 0.3645 + N_comb x a_comb
+     - 1,200 x 0.3645 + 24,800 x 0.10 = 2,920 um2
+   * - tile area
+     - cell area / 0.60
+     - 4,870 um2
+   * - tile outline
+     - square, rounded up to 0.27 um rows
+     - 70.2 x 70.2 um (260 rows)
+
+Tile pins are placed by edge: symbols and signs on the west edge, error
+signs and partial sums on the east edge, the configuration bus on the north
+edge, and the scan ports with ``clk`` and ``rst`` at the middle of the south
+edge. Signal pins are on M4 and M5. A halo of 2 um is kept around each tile,
+which leaves 8 um of each 12 um channel (29 rows) for the top's cells.
+
+Die size
+~~~~~~~~
+
+The strips are sized from what they hold and are at least 10 um wide, which
+leaves room for a pin-side column of registers, repeaters and the 2 um halo
+of the outer tiles. The strips' cell content is small (estimated at 400 to
+600 um2 each), so at the estimated tile size each strip sits at its minimum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - figure
+     - formula
+     - estimate
+   * - array span
+     - 4 x tile + 3 x channel
+     - 4 x 70.2 + 3 x 12 = 316.8 um
+   * - die width
+     - west strip + array + east strip
+     - 10 + 316.8 + 10 = 336.8 um
+   * - die height
+     - south strip + array + north strip
+     - 10 + 316.8 + 10 = 336.8 um
+   * - aspect ratio
+     - width / height
+     - 1.0 (limit 1.3)
+   * - die area
+     - width x height
+     - 0.113 mm2
+   * - top cell area
+     - N_top x a_top
+     - 14,000 x 0.14 = 1,960 um2
+   * - top utilization
+     - top cell area / (die area - 16 x tile area)
+     - about 6%
+   * - die utilization
+     - all cell area / die area
+     - about 43%
+
+The top's and the whole die's utilization are outcomes of this sizing, not
+targets. The channels' length is the array span. Each channel holds at most
+the column registers of one pair (15 flops), one victim's ADC alignment
+registers (120 flops), and repeaters for up to 504 partial-sum wires, which
+fill a small share of its 8 um by 316.8 um of rows.
+
+Measured sizes are recorded here after the first placement:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - estimate
+     - measured
+   * - tile cells at 24 taps
+     - 26,000
+     - not yet measured
+   * - tile mean cell area
+     - 0.112 um2
+     - not yet measured
+   * - tile outline
+     - 70.2 x 70.2 um
+     - not yet measured
+   * - top's own cells
+     - 14,000
+     - not yet measured
+   * - die outline
+     - 336.8 x 336.8 um
+     - not yet measured
+   * - TAPS chosen
+     - 24
+     - not yet chosen
+
+Top pin edges
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 26
+
+   * - edge
+     - ports
+     - pins
+   * - west
+     - ``adc_*``, ``tx_*``
+     - 114
+   * - east
+     - ``out_*``, ``err_*``
+     - 106
+   * - north
+     - ``hclk``, ``hresetn`` and the AHB-Lite ports
+     - 88
+   * - south
+     - ``clk`` at the west end, ``rst_n``, ``scan_en``, ``test_mode``,
+       ``scan_in``, ``scan_out``
+     - 220
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Tiles route M1 to M5. The top routes M1 to M7, so its wires cross the tiles
+on M6 (horizontal, the partial sums and error signs) and M7 (vertical, the
+symbol columns and configuration buses), with repeaters and hop registers in
+the channels. M8 and M9 carry power only.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The clock enters at the southwest corner and is carried by a balanced trunk
+on M6 and M7 with a non-default rule to the die centre, then by an H-tree to
+the 16 tile clock pins and the top's register groups. The top's branches to
+its own registers are balanced to the tile's own insertion delay. The
+insertion delay is at most 600 ps from the corner pin to any register, and
+the skew at most 100 ps, so that the port registers balance with the
+neighbours' retiming flops. The budget is shared as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - part
+     - insertion
+     - skew
+   * - corner pin to tile clock pins (trunk and H-tree)
+     - 350 ps
+     - 40 ps
+   * - tile clock pin to tile registers
+     - 250 ps
+     - 60 ps
+
+Power
+-----
+
+The tile's grid has M1 and M2 rails and M4 and M5 straps, with its supply
+pins on M5. The top has M8 and M9 straps over the whole die and via stacks
+through M6 and M7 to the tiles' M5 straps and to the top's own grid, leaving
+most M6 and M7 tracks to signals. The top's IR analysis feeds each net at
+bump sites on a 50 um pitch per net, not over every M9 strap.
+
+The static IR drop limit of 3% per rail is shared between the levels,
+because their drops add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - level
+     - share
+     - at 0.63 V
+   * - ``xtc_tile``
+     - 1%
+     - 6.3 mV
+   * - ``xtc_top``
+     - 2%
+     - 12.6 mV
+
+Timing budgets
+--------------
+
+Both levels are timed at SS with 5% early and late derates on cells and
+nets, and hold is timed at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - clock
+     - period
+     - setup uncertainty
+     - hold uncertainty
+   * - ``clk``
+     - 1.0 ns
+     - 30 ps
+     - 8 ps
+   * - ``hclk``
+     - 4.0 ns
+     - 100 ps
+     - 8 ps
+
+Port delays count from the mean clock arrival at the port registers
+(signoff's at_mean_arrival), because the neighbours' retiming flops are
+balanced to this block's tree. Against an ideal clock at the pins, the port
+registers' 350 to 400 ps of insertion plus clock-to-output would not fit the
+500 ps output budget. All top ports are registered in their strips.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 22 32
+
+   * - ports
+     - input delay
+     - output delay
+     - left inside the block
+   * - ``adc_*``, ``tx_*``
+     - 450 ps
+     -
+     - 520 ps to the west input registers
+   * - ``err_*``
+     - 550 ps
+     -
+     - 420 ps to the east input registers
+   * - ``out_*``
+     -
+     - 500 ps
+     - 470 ps from the ``out_*`` registers
+   * - AHB-Lite, ``hresetn``
+     - 1.6 ns
+     - 1.6 ns
+     - 2.3 ns
+
+All tile ports are registered inside the tile. The hardened tile is
+constrained with 600 ps input and output delays relative to ``clk``, which
+leaves 370 ps inside the tile at each edge and 600 ps to the top for the
+wire between a tile pin and the top's register. These tile budgets are
+checked by flat timing of the routed top.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - target
+     - limit
+     - measured by
+   * - core clock
+     - 1.0 ns, uncertainty 30 ps setup and 8 ps hold, SS with 5% OCV, hold
+       at SS and FF
+     - sign-off timing
+   * - fabric clock
+     - 4.0 ns, uncertainty 100 ps setup and 8 ps hold
+     - sign-off timing
+   * - port budgets
+     - as in Timing budgets
+     - sign-off timing
+   * - latency
+     - fixed, at most 13 cycles (9 planned)
+     - testbench
+   * - throughput
+     - 8 samples per cycle
+     - testbench
+   * - core insertion delay and skew
+     - at most 600 ps from the pin, 100 ps
+     - own script, flat
+   * - SLVT share
+     - at most 35% of cells
+     - own script
+   * - register fan-out
+     - at most 24 loads through buffers and inverters
+     - own script, routed
+   * - static IR drop
+     - 3% per rail, 1% tile and 2% top
+     - sign-off
+   * - scan chains
+     - at most 250 flops, one clock each
+     - own script
+   * - floorplan
+     - outline at most 1.3:1, channels at most 12 um, tiles at 60%
+     - own script
+   * - cells
+     - tile about 26,000, top about 14,000
+     - placement
