@@ -1,0 +1,53 @@
+# times in ps, loads in fF
+# sdc_mode is func or shift when a mode file sources this one. Left unset it
+# gives the flow's constraints (1.0 ns, scan controls free so that shift paths
+# get hold repair), and view leaves out the port drivers for the timing views.
+if {![info exists sdc_mode]} {
+  set sdc_mode flow
+}
+
+# core clock
+if {$sdc_mode eq "shift"} {
+  set clk_period 4000
+} else {
+  set clk_period 1000
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# scan controls
+if {$sdc_mode eq "func"} {
+  # functional mode holds scan shift and test mode off
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+} elseif {$sdc_mode eq "shift"} {
+  # shift mode holds scan shift and test mode on
+  set_case_analysis 1 [get_ports {scan_en test_mode}]
+}
+
+# drivers and loads
+if {$sdc_mode ne "view"} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# port budgets
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Every tile input is driven by a column or row register of the top, placed in
+# a channel or the east strip, and psum and cfg_rdata go to registers there.
+# Such a register and up to 350 um of repeated M6 and M7 wire take half the
+# period, so each port gets 500 ps outside and the tile keeps 470 ps.
+set tile_inputs [get_ports {rst sym_* sgn_* err_* cfg_sel cfg_write cfg_addr* cfg_wdata* scan_in*}]
+set tile_outputs [get_ports {psum* cfg_rdata* scan_out*}]
+set_input_delay {*}$outside -max 500 $tile_inputs
+set_input_delay {*}$outside -min 0 $tile_inputs
+set_output_delay {*}$outside -max 500 $tile_outputs
+set_output_delay {*}$outside -min 0 $tile_outputs

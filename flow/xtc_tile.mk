@@ -1,0 +1,136 @@
+TILE_BUILD := build/xtc_tile
+TILE_THREADS := 8
+TILE_CONFIG := flow/xtc_tile/config.mk
+TILE_RESULTS := $(TILE_BUILD)/orfs/results/asap7/xtc_tile/base
+TILE_RTL := $(sort $(filter-out rtl/xtc_top%,$(wildcard rtl/*.sv)))
+TILE_FLAVOURS := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(TILE_CONFIG))
+
+# The platform sets its own list of barred cells, so ours goes on the command line.
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+
+TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(TILE_CONFIG)) \
+	WORK_HOME=$(abspath $(TILE_BUILD)/orfs) \
+	NUM_CORES=$(TILE_THREADS) \
+	"DONT_USE_CELLS=$(TILE_DONT_USE)" \
+	SYNTH_NETLIST_FILES=$(abspath $(TILE_BUILD)/synth/synth.v) \
+	TILE_OUTLINE=$(abspath $(TILE_BUILD)/floorplan/xtc_tile.mk)
+
+define tile_report
+	for mode in func shift; do \
+	  $(3) DB=$(TILE_RESULTS)/$(2) SDC=constraints/xtc_tile_$$mode.sdc ASAP7_USE_VT="$(TILE_FLAVOURS)" \
+	  REPORT=$(TILE_BUILD)/$(1)_$$mode.txt PATHS=$(TILE_BUILD)/$(1)_paths_$$mode.txt \
+	  CHECKS=$(TILE_BUILD)/$(1)_checks_$$mode.txt \
+	  $(ROUTER) -exit -no_init flow/xtc_tile/report_place.tcl > $(TILE_BUILD)/$(1)_report_$$mode.log 2>&1 || exit 1; \
+	done
+endef
+
+# A stage is named by the hash of its inputs and of the stage before it, so
+# it is redone when their content changes and never for a new date alone.
+tile_hash = $(shell { echo '$(1)'; cat $(2); } | sha256sum | cut -c1-16)
+
+TILE_SYNTH := $(TILE_BUILD)/stamps/synth.$(call tile_hash,$(TILE_FLAVOURS),$(TILE_RTL) constraints/xtc_tile.sdc $(SYNTH_SCRIPT))
+TILE_FLOORPLAN := $(TILE_BUILD)/stamps/floorplan.$(call tile_hash,$(TILE_SYNTH),$(TILE_CONFIG) scripts/floorplan.py flow/xtc_tile/pdn.tcl flow/common/scan_swap.tcl)
+TILE_PLACE := $(TILE_BUILD)/stamps/place.$(call tile_hash,$(TILE_FLOORPLAN),flow/common/scan_stitch.tcl flow/xtc_tile/write_def.tcl)
+TILE_CTS := $(TILE_BUILD)/stamps/cts.$(call tile_hash,$(TILE_PLACE),flow/xtc_tile/post_cts.tcl)
+TILE_ROUTE := $(TILE_BUILD)/stamps/route.$(call tile_hash,$(TILE_CTS),$(TILE_CONFIG))
+TILE_FINAL := $(TILE_BUILD)/stamps/final.$(call tile_hash,$(TILE_ROUTE),$(TILE_CONFIG))
+TILE_PLACE_REPORT := $(TILE_BUILD)/stamps/place_report.$(call tile_hash,$(TILE_PLACE),flow/xtc_tile/report_place.tcl)
+TILE_CTS_REPORT := $(TILE_BUILD)/stamps/cts_report.$(call tile_hash,$(TILE_CTS),flow/xtc_tile/report_place.tcl)
+TILE_VIEWS_STAMP := $(TILE_BUILD)/stamps/views.$(call tile_hash,$(TILE_FINAL),flow/xtc_tile/views.tcl)
+
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views
+tile-synth: $(TILE_SYNTH)
+tile-floorplan: $(TILE_FLOORPLAN)
+tile-place: $(TILE_PLACE_REPORT)
+tile-cts: $(TILE_CTS_REPORT)
+tile-route: $(TILE_ROUTE)
+tile-final: $(TILE_FINAL)
+tile-views: $(TILE_VIEWS_STAMP)
+
+$(TILE_SYNTH):
+	rm -rf $(TILE_BUILD)/synth $(TILE_BUILD)/stamps/synth.*
+	mkdir -p $(TILE_BUILD)/synth $(TILE_BUILD)/stamps $(TILE_RESULTS)
+	NUM_CORES=$(TILE_THREADS) ASAP7_USE_VT="$(TILE_FLAVOURS)" RTL_FILES="$(TILE_RTL)" \
+	  $(SYNTH) $(SYNTH_SCRIPT) xtc_tile constraints/xtc_tile.sdc $(TILE_BUILD)/synth \
+	  > $(TILE_BUILD)/synth/synth.log 2>&1 || { tail -20 $(TILE_BUILD)/synth/synth.log; exit 1; }
+	grep -E "cells|registers|area|slack" $(TILE_BUILD)/synth/synth.log | tail -8
+	cp $(TILE_BUILD)/synth/synth.v $(TILE_RESULTS)/1_2_yosys.v
+	cp constraints/xtc_tile.sdc $(TILE_RESULTS)/1_2_yosys.sdc
+	$(TILE_ORFS) do-1_synth
+	touch $@
+
+$(TILE_FLOORPLAN): $(TILE_SYNTH)
+	rm -f $(TILE_BUILD)/stamps/floorplan.*
+	python3 scripts/floorplan.py --tile-netlist $(TILE_BUILD)/synth/synth.v --out $(TILE_BUILD)/floorplan
+	$(TILE_ORFS) do-floorplan
+	touch $@
+
+$(TILE_PLACE): $(TILE_FLOORPLAN)
+	rm -f $(TILE_BUILD)/stamps/place.*
+	$(TILE_ORFS) do-place
+	DB=$(TILE_RESULTS)/3_place.odb DEF=$(TILE_BUILD)/placed.def \
+	  $(ROUTER) -exit -no_init flow/xtc_tile/write_def.tcl > $(TILE_BUILD)/write_def.log 2>&1
+	touch $@
+
+# timing at both corners, register groups, constraint and supply checks
+$(TILE_PLACE_REPORT): $(TILE_PLACE)
+	rm -f $(TILE_BUILD)/stamps/place_report.*
+	$(call tile_report,place,3_place.odb,)
+	cat $(TILE_BUILD)/place_func.txt
+	touch $@
+
+$(TILE_CTS_REPORT): $(TILE_CTS)
+	rm -f $(TILE_BUILD)/stamps/cts_report.*
+	$(call tile_report,cts,4_cts.odb,CLOCK_TREE=1)
+	cat $(TILE_BUILD)/cts_func.txt
+	touch $@
+
+$(TILE_CTS): $(TILE_PLACE)
+	rm -f $(TILE_BUILD)/stamps/cts.*
+	$(TILE_ORFS) do-cts
+	touch $@
+
+$(TILE_ROUTE): $(TILE_CTS)
+	rm -f $(TILE_BUILD)/stamps/route.*
+	$(TILE_ORFS) do-route
+	touch $@
+
+$(TILE_FINAL): $(TILE_ROUTE)
+	rm -f $(TILE_BUILD)/stamps/final.*
+	$(TILE_ORFS) do-finish
+	DB=$(TILE_RESULTS)/6_final.odb DEF=$(TILE_BUILD)/final.def \
+	  $(ROUTER) -exit -no_init flow/xtc_tile/write_def.tcl > $(TILE_BUILD)/write_final_def.log 2>&1
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_BUILD)/final.gds
+	touch $@
+
+$(TILE_VIEWS_STAMP): $(TILE_FINAL)
+	rm -f $(TILE_BUILD)/stamps/views.*
+	mkdir -p $(TILE_BUILD)/views
+	for corner in slow fast typical; do \
+	  CORNER=$$corner DB=$(TILE_RESULTS)/6_final.odb SPEF=$(TILE_RESULTS)/6_final.spef \
+	  ASAP7_USE_VT="$(TILE_FLAVOURS)" VIEWS=$(TILE_BUILD)/views \
+	  $(ROUTER) -exit -no_init flow/xtc_tile/views.tcl > $(TILE_BUILD)/views/$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(TILE_BUILD)/final.gds $(TILE_BUILD)/views/xtc_tile.gds
+	touch $@
+
+# CI: constraints that match nothing or leave an endpoint open, open supply
+# pins and the scan chains, on the placed tile in both modes
+.PHONY: ci-tile tile-equiv tile-early
+ci-tile: $(TILE_PLACE_REPORT)
+	! grep -E "WARNING STA-[0-9]+\] .*(not found|does nothing)" $(TILE_BUILD)/place_report_func.log $(TILE_BUILD)/place_report_shift.log
+	! grep -H "^Warning" $(TILE_BUILD)/place_checks_func.txt $(TILE_BUILD)/place_checks_shift.txt
+	grep -q "^open supply pins: 0$$" $(TILE_BUILD)/place_checks_func.txt
+	python3 scripts/check_scan.py $(TILE_BUILD)/placed.def --chains 6
+
+tile-equiv: $(TILE_PLACE)
+	DB=$(TILE_RESULTS)/3_place.odb NETLIST=$(TILE_BUILD)/placed_functional.v \
+	  $(ROUTER) -exit -no_init flow/xtc_tile/write_netlist.tcl > $(TILE_BUILD)/write_netlist.log 2>&1
+	NUM_CORES=$(TILE_THREADS) ASAP7_USE_VT="$(TILE_FLAVOURS)" EQUIV_HINTS=$(TILE_BUILD)/synth/stages \
+	  $(EQUIV) xtc_tile $(TILE_BUILD)/placed_functional.v $(TILE_BUILD)/equivalence $(TILE_RTL)
+
+tile-early: $(TILE_PLACE)
+	signoff run signoff/xtc_tile.toml --early $(TILE_BUILD)/placed.def
+
+CI_TARGETS += ci-tile tile-equiv tile-early

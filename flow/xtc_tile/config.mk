@@ -1,0 +1,48 @@
+export DESIGN_NAME = xtc_tile
+export DESIGN_NICKNAME = xtc_tile
+export PLATFORM = asap7
+
+TILE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TILE_ROOT := $(abspath $(TILE_FLOW)/../..)
+
+# design
+export VERILOG_FILES = $(sort $(wildcard $(TILE_ROOT)/rtl/xtc_tile*.sv))
+export SDC_FILE = $(TILE_ROOT)/constraints/xtc_tile.sdc
+export TILE_SDC = $(SDC_FILE)
+
+# libraries
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# floorplan
+# The floorplan generator sizes the outline for 60% utilization of the placed
+# cells and places the pins, in the file that TILE_OUTLINE names.
+ifneq ($(wildcard $(TILE_OUTLINE)),)
+include $(TILE_OUTLINE)
+endif
+export POST_FLOORPLAN_TCL = $(TILE_ROOT)/flow/common/scan_swap.tcl
+export PDN_TCL = $(TILE_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TILE_ROOT)/flow/common/scan_stitch.tcl
+export SCAN_CHAINS = clk 6
+export SCAN_NOT_LAST = *sync_stage?0?*
+export TNS_END_PERCENT = 100
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TILE_FLOW)/post_cts.tcl
+# Hold inside a tile reads a few ps worse in flat timing at the top than in
+# the tile alone, so it is repaired to 10 ps.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# reports
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,30 @@
+include = "signoff/xtc_tile.limits.toml"
+design = "designs/xtc_tile.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xtc_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xtc_tile_shift.sdc"]
+
+# Each port has half the core period outside the tile, as the top's stage
+# plan leaves it (Clocks, resets and modes, and Pipeline).
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[files]
+synth = "build/xtc_tile/synth/synth.v"
+def = "build/xtc_tile/final.def"
+gds = "build/xtc_tile/final.gds"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops become scan flops after the floorplan and are stitched into six chains after global placement"
