@@ -20,14 +20,17 @@ module xtc_tile (
   output logic [5:0]  scan_out
 );
 
-  localparam int TAPS       = 24;
+  localparam int TAPS       = 28;
   localparam int SLOTS      = TAPS + 1;
-  localparam int GROUP_TAPS = 8;
+  localparam int GROUP_TAPS = 14;
   localparam int GROUPS     = (TAPS + GROUP_TAPS - 1) / GROUP_TAPS;
+  localparam int MASK_TAPS  = 7;
+  localparam int MASKS      = (TAPS + MASK_TAPS - 1) / MASK_TAPS;
 
   // reset copies, each kept to about 20 loads
   localparam int LINE_COPIES    = (SLOTS + 9) / 10;
-  localparam int HISTORY_COPIES = (SLOTS + 2 + 19) / 20;
+  localparam int HISTORY_COPIES = (SLOTS + 19) / 20;
+  localparam int ERROR_COPIES   = (TAPS + 7) / 8;
   localparam int CONTROL_FIRST  = 1;
   localparam int DATA_FIRST     = CONTROL_FIRST + GROUPS;
   localparam int LINE_FIRST     = DATA_FIRST + GROUPS;
@@ -49,12 +52,15 @@ module xtc_tile (
   logic [SLOTS-1:0] sign_valid;
   logic [SLOTS-1:0] sign_negative;
 
-  logic [GROUPS-1:0] adapt;
-  logic [1:0]        error_negative [GROUPS];
+  logic [TAPS-1:0] change;
+  logic [TAPS-1:0] down_low;
+  logic [TAPS-1:0] down_high;
+  logic [TAPS-1:0] double_low;
+  logic [TAPS-1:0] double_high;
 
   logic [TAPS-1:0]   write;
   logic [15:0]       write_data  [GROUPS];
-  logic [15:0]       step_weight [GROUPS];
+  logic [15:0]       step_mask   [MASKS];
   logic [GROUPS-1:0] freeze;
 
   logic [15:0] coefficient [TAPS];
@@ -149,23 +155,30 @@ module xtc_tile (
   );
 
   xtc_tile_error #(
-    .GROUPS (GROUPS)
+    .TAPS   (TAPS),
+    .COPIES (ERROR_COPIES)
   ) u_error (
-    .clk            (clk),
-    .input_reset    (local_reset[0]),
-    .group_reset    (local_reset[CONTROL_FIRST +: GROUPS]),
-    .err_valid      (err_valid),
-    .err_sign       (err_sign),
-    .sgn_sample     (sgn_sample),
-    .adapt          (adapt),
-    .error_negative (error_negative)
+    .clk           (clk),
+    .reset         (local_reset[0]),
+    .err_valid     (err_valid),
+    .err_sign      (err_sign),
+    .sgn_sample    (sgn_sample),
+    .sign_valid    (sign_valid),
+    .sign_negative (sign_negative),
+    .change        (change),
+    .down_low      (down_low),
+    .down_high     (down_high),
+    .double_low    (double_low),
+    .double_high   (double_high)
   );
 
   // configuration
   xtc_tile_config #(
     .TAPS       (TAPS),
     .GROUP_TAPS (GROUP_TAPS),
-    .GROUPS     (GROUPS)
+    .GROUPS     (GROUPS),
+    .MASK_TAPS  (MASK_TAPS),
+    .MASKS      (MASKS)
   ) u_config (
     .clk           (clk),
     .scan_en       (scan_en),
@@ -179,7 +192,7 @@ module xtc_tile (
     .coefficient   (coefficient),
     .write         (write),
     .write_data    (write_data),
-    .step_weight   (step_weight),
+    .step_mask     (step_mask),
     .freeze        (freeze),
     .cfg_rdata     (cfg_rdata)
   );
@@ -189,19 +202,18 @@ module xtc_tile (
     localparam int G = k / GROUP_TAPS;
 
     xtc_tile_coefficient u_coefficient (
-      .clk              (clk),
-      .scan_en          (scan_en),
-      .reset            (local_reset[CONTROL_FIRST + G]),
-      .write            (write[k]),
-      .write_data       (write_data[G]),
-      .update           (adapt[G] & ~freeze[G]),
-      .error_negative   (error_negative[G]),
-      .earlier_valid    (sign_valid[k+1]),
-      .earlier_negative (sign_negative[k+1]),
-      .later_valid      (sign_valid[k]),
-      .later_negative   (sign_negative[k]),
-      .step_weight      (step_weight[G]),
-      .coefficient      (coefficient[k])
+      .clk         (clk),
+      .scan_en     (scan_en),
+      .reset       (local_reset[CONTROL_FIRST + G]),
+      .write       (write[k]),
+      .write_data  (write_data[G]),
+      .update      (change[k] & ~freeze[G]),
+      .down_low    (down_low[k]),
+      .down_high   (down_high[k]),
+      .double_low  (double_low[k]),
+      .double_high (double_high[k]),
+      .step_mask   (step_mask[k / MASK_TAPS]),
+      .coefficient (coefficient[k])
     );
   end
 

@@ -5,55 +5,52 @@ module xtc_tile_coefficient (
   input  logic        write,
   input  logic [15:0] write_data,
   input  logic        update,
-  input  logic [1:0]  error_negative,
-  input  logic        earlier_valid,
-  input  logic        earlier_negative,
-  input  logic        later_valid,
-  input  logic        later_negative,
-  input  logic [15:0] step_weight,
+  input  logic        down_low,
+  input  logic        down_high,
+  input  logic        double_low,
+  input  logic        double_high,
+  input  logic [15:0] step_mask,
   output logic [15:0] coefficient
 );
 
-  logic        earlier_down;
-  logic        later_down;
-  logic        double;
-  logic        single;
-  logic        down;
-  logic        change;
-  logic        load;
-  logic [17:0] magnitude;
-  logic [17:0] sum;
+  logic [15:0] above;
+  logic [15:0] toward;
+  logic [15:0] pass;
+  logic [15:0] carry;
+  logic        saturate;
+  logic        saturate_low;
   logic [15:0] stepped;
+  logic        load;
   logic        gated_clk;
 
-  // sign-sign term of each sample, zero for an invalid slot
-  assign earlier_down = error_negative[0] ^ earlier_negative;
-  assign later_down   = error_negative[1] ^ later_negative;
-  assign double       = earlier_valid & later_valid & (earlier_down == later_down);
-  assign single       = earlier_valid ^ later_valid;
-  assign down         = earlier_valid ? earlier_down : later_down;
-  assign change       = update & (double | single);
-
-  // step and saturation
-  assign magnitude = double ? {1'b0, step_weight, 1'b0} : {2'b00, step_weight};
-  assign sum       = {{2{coefficient[15]}}, coefficient} + (magnitude ^ {18{down}}) + 18'(down);
+  // The step 2^p (p = STEP, or STEP + 1 for a double step) is added or taken
+  // off as an increment or decrement of bits p and up, so the carry is a
+  // prefix AND rather than a full adder. p = 16 always saturates.
+  assign above[15:8] = double_high ? step_mask[14:7] : step_mask[15:8];
+  assign above[7:0]  = double_low ? {step_mask[6:0], 1'b0} : step_mask[7:0];
+  assign toward      = coefficient ^ {{8{down_high}}, {8{down_low}}};
+  assign pass        = toward | ~above;
 
   always_comb begin
-    if (sum[17:15] == 3'b000 || sum[17:15] == 3'b111) begin
-      stepped = sum[15:0];
-    end else if (sum[17]) begin
-      stepped = 16'h8000;
-    end else begin
-      stepped = 16'h7fff;
+    for (int j = 0; j < 16; j++) begin
+      carry[j] = above[j];
+      for (int i = 0; i < j; i++) begin
+        carry[j] = carry[j] & pass[i];
+      end
     end
   end
+
+  // saturation
+  assign saturate     = ~above[15] | (carry[15] & ~toward[15]);
+  assign saturate_low = saturate & ~down_high;
+  assign stepped      = ((coefficient ^ carry) & ~{16{saturate}}) | {down_high & saturate, {15{saturate_low}}};
 
   // the write wins over an update in the same cycle
   assign load = reset | write;
 
   xtc_clock_gate u_gate (
     .clk       (clk),
-    .enable    (load | change),
+    .enable    (load | update),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
   );

@@ -1,7 +1,9 @@
 module xtc_tile_config #(
-  parameter int TAPS       = 24,
-  parameter int GROUP_TAPS = 8,
-  parameter int GROUPS     = 3
+  parameter int TAPS       = 28,
+  parameter int GROUP_TAPS = 14,
+  parameter int GROUPS     = 2,
+  parameter int MASK_TAPS  = 7,
+  parameter int MASKS      = 4
 ) (
   input  logic              clk,
   input  logic              scan_en,
@@ -15,7 +17,7 @@ module xtc_tile_config #(
   input  logic [15:0]       coefficient [TAPS],
   output logic [TAPS-1:0]   write,
   output logic [15:0]       write_data  [GROUPS],
-  output logic [15:0]       step_weight [GROUPS],
+  output logic [15:0]       step_mask   [MASKS],
   output logic [GROUPS-1:0] freeze,
   output logic [15:0]       cfg_rdata
 );
@@ -89,9 +91,26 @@ module xtc_tile_config #(
       end
     end
 
-    assign control[g]     = {frozen, step};
-    assign freeze[g]      = frozen;
-    assign step_weight[g] = 16'd1 << step;
+    assign control[g] = {frozen, step};
+    assign freeze[g]  = frozen;
+
+    // Bits STEP and up of the step mask, decoded at the write and copied
+    // every MASK_TAPS taps, because the mask reaches every bit of the bank.
+    for (genvar m = 0; m < MASKS; m++) begin : mask
+      if (m * MASK_TAPS / GROUP_TAPS == g) begin : copy
+        logic [15:0] stored_mask;
+
+        always_ff @(posedge control_clk) begin
+          if (control_reset[g]) begin
+            stored_mask <= 16'hffff << STEP_RESET;
+          end else begin
+            stored_mask <= 16'hffff << stored_data[3:0];
+          end
+        end
+
+        assign step_mask[m] = stored_mask;
+      end
+    end
   end
 
   // coefficient writes

@@ -22,8 +22,11 @@ module xtc_tile_delay_line #(
 
     // slot 0 holds the later symbol of the pair
     if (i < 2) begin : head
+      logic [3:0] symbol;
+
+      assign symbol       = sym_data[4*(1-i) +: 4];
       assign source_valid = sym_valid[1-i];
-      assign source_code  = sym_data[4*(1-i) +: 4];
+      assign source_code  = {symbol[3] ^ symbol[2], symbol[2], symbol[1] ^ symbol[0], symbol[0]};
     end else begin : shift
       assign source_valid = valid[i-2];
       assign source_code  = code[i-2];

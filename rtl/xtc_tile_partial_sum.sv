@@ -1,5 +1,5 @@
 module xtc_tile_partial_sum #(
-  parameter int TAPS = 24
+  parameter int TAPS = 28
 ) (
   input  logic            clk,
   input  logic [TAPS-1:0] first_positive,
@@ -18,19 +18,25 @@ module xtc_tile_partial_sum #(
   localparam int DENSE = 3 * TAPS;
   localparam int ROWS  = DENSE + PAIRS;
 
-  // rows held by the product register, set for about 850 ps per stage
-  localparam int PRODUCT_ROWS = 12;
+  // column height held by the product register
+  localparam int PRODUCT_HEIGHT = 13;
 
-  localparam logic [WIDTH-1:0] FULL = '1;
+  // Each product row keeps its own width with the sign bit inverted, which
+  // adds 2^11, 2^14 and 2^15 a tap. The offset takes them off again.
+  localparam logic [WIDTH-1:0] OFFSET = WIDTH'(-TAPS * ((1 << 11) + (1 << 14) + (1 << 15)));
 
   // bits that can be non-zero in product row j of tap j / 3
   function automatic logic [WIDTH-1:0] dense_live(int j);
-    if (j % 3 == 0 || (j / 3) % 2 == 1) begin
-      return FULL;
+    if (j % 3 == 0) begin
+      return WIDTH'(12'hfff);
+    end else if (j % 3 == 1 && (j / 3) % 2 == 1) begin
+      return WIDTH'({13'h1fff, 2'b11});
     end else if (j % 3 == 1) begin
-      return (FULL << 2) | WIDTH'(1);
+      return WIDTH'({13'h1fff, 2'b01});
+    end else if ((j / 3) % 2 == 1) begin
+      return WIDTH'(16'hffff);
     end else begin
-      return (FULL << 4) | WIDTH'(4);
+      return WIDTH'({12'hfff, 4'b0100});
     end
   endfunction
 
@@ -42,16 +48,13 @@ module xtc_tile_partial_sum #(
     end
   endfunction
 
-  // each correction row is the third of a triple, so the first level absorbs it
   function automatic logic [ROWS*WIDTH-1:0] live_rows();
     logic [ROWS*WIDTH-1:0] live;
     for (int i = 0; i < ROWS; i++) begin
-      if (i < 3 * PAIRS && i % 3 == 2) begin
-        live[i*WIDTH +: WIDTH] = correction_live(i / 3);
-      end else if (i < 3 * PAIRS) begin
-        live[i*WIDTH +: WIDTH] = dense_live(2 * (i / 3) + i % 3);
+      if (i < DENSE) begin
+        live[i*WIDTH +: WIDTH] = dense_live(i);
       end else begin
-        live[i*WIDTH +: WIDTH] = dense_live(i - PAIRS);
+        live[i*WIDTH +: WIDTH] = correction_live(i - DENSE);
       end
     end
     return live;
@@ -67,24 +70,27 @@ module xtc_tile_partial_sum #(
   // of each is put into free low bits of the product's own rows. Even taps
   // leave 16 x third_negative over, odd taps 4 x second_negative.
   for (genvar k = 0; k < TAPS; k++) begin : tap
-    logic [WIDTH-1:0] multiplicand;
-    logic [WIDTH-1:0] second_magnitude;
-    logic [WIDTH-1:0] third_magnitude;
-    logic [WIDTH-1:0] second_row;
+    logic [11:0] first_row;
+    logic [12:0] second_magnitude;
+    logic [12:0] second_row;
+    logic [11:0] third_row;
 
-    assign multiplicand     = WIDTH'(signed'(coefficient[k]));
-    assign second_magnitude = ({WIDTH{second_one[k]}} & multiplicand) | ({WIDTH{second_two[k]}} & (multiplicand << 1));
-    assign third_magnitude  = {WIDTH{third_one[k]}} & multiplicand;
-    assign second_row       = (second_magnitude ^ {WIDTH{second_negative[k]}}) << 2;
+    assign first_row        = ({12{first_positive[k]}} & coefficient[k]) | ({12{first_negative[k]}} & ~coefficient[k]);
+    assign second_magnitude = ({13{second_one[k]}} & {coefficient[k][11], coefficient[k]}) | ({13{second_two[k]}} & {coefficient[k], 1'b0});
+    assign second_row       = second_magnitude ^ {13{second_negative[k]}};
+    assign third_row        = ({12{third_one[k]}} & coefficient[k]) ^ {12{third_negative[k]}};
 
-    assign dense[3*k] = ({WIDTH{first_positive[k]}} & multiplicand) | ({WIDTH{first_negative[k]}} & ~multiplicand);
+    assign dense[3*k] = WIDTH'({~first_row[11], first_row[10:0]});
 
     if (k % 2 == 0) begin : even
-      assign dense[3*k+1] = second_row | WIDTH'(first_negative[k]);
-      assign dense[3*k+2] = ((third_magnitude ^ {WIDTH{third_negative[k]}}) << 4) | WIDTH'({second_negative[k], 2'b00});
+      assign dense[3*k+1] = WIDTH'({~second_row[12], second_row[11:0], 1'b0, first_negative[k]});
+      assign dense[3*k+2] = WIDTH'({~third_row[11], third_row[10:0], 1'b0, second_negative[k], 2'b00});
     end else begin : odd
-      assign dense[3*k+1] = second_row | WIDTH'({first_negative[k] & third_negative[k], first_negative[k] ^ third_negative[k]});
-      assign dense[3*k+2] = (third_magnitude << 4) ^ {WIDTH{third_negative[k]}};
+      logic [15:0] third_wide;
+
+      assign third_wide   = {third_row, {4{third_negative[k]}}};
+      assign dense[3*k+1] = WIDTH'({~second_row[12], second_row[11:0], first_negative[k] & third_negative[k], first_negative[k] ^ third_negative[k]});
+      assign dense[3*k+2] = WIDTH'({~third_wide[15], third_wide[14:0]});
     end
   end
 
@@ -98,21 +104,20 @@ module xtc_tile_partial_sum #(
   end
 
   for (genvar i = 0; i < ROWS; i++) begin : order
-    if (i < 3 * PAIRS && i % 3 == 2) begin : spread
-      assign rows[i] = correction[i/3];
-    end else if (i < 3 * PAIRS) begin : front
-      assign rows[i] = dense[2*(i/3)+i%3];
-    end else begin : back
-      assign rows[i] = dense[i-PAIRS];
+    if (i < DENSE) begin : product
+      assign rows[i] = dense[i];
+    end else begin : leftover
+      assign rows[i] = correction[i-DENSE];
     end
   end
 
   // stages 4 and 5
   xtc_tile_compress #(
-    .WIDTH      (WIDTH),
-    .ROWS_IN    (ROWS),
-    .FIRST_ROWS (PRODUCT_ROWS),
-    .LIVE_IN    (live_rows())
+    .WIDTH        (WIDTH),
+    .ROWS_IN      (ROWS),
+    .FIRST_HEIGHT (PRODUCT_HEIGHT),
+    .LIVE_IN      (live_rows()),
+    .OFFSET       (OFFSET)
   ) u_compress (
     .clk      (clk),
     .rows_in  (rows),
