@@ -98,7 +98,7 @@ $(TILE_ROUTE): $(TILE_CTS)
 
 $(TILE_FINAL): $(TILE_ROUTE)
 	rm -f $(TILE_BUILD)/stamps/final.*
-	$(TILE_ORFS) do-finish
+	$(TILE_ORFS) do-finish do-gds
 	DB=$(TILE_RESULTS)/6_final.odb DEF=$(TILE_BUILD)/final.def \
 	  $(ROUTER) -exit -no_init flow/xtc_tile/write_def.tcl > $(TILE_BUILD)/write_final_def.log 2>&1
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_BUILD)/final.gds

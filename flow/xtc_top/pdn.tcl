@@ -1,0 +1,40 @@
+source $::env(TOP_FLOORPLAN_TCL)
+
+# supply nets
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The M9 straps are the block's supply pins, for bumps placed over them.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+
+# rails
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# M5 straps in the strips and channels
+# Their pitch divides the column pitch and their offset is the generator's,
+# so that each channel holds one VDD and one VSS strap over its rows.
+lassign $floorplan(strap) strap_width strap_pitch strap_offset
+add_pdn_stripe -grid top -layer M5 -width $strap_width -pitch $strap_pitch -offset $strap_offset \
+  -spacing [expr {$strap_pitch / 2 - $strap_width}]
+
+# M8 and M9 over the whole die, on the bump grid of the generator
+lassign $floorplan(mesh) m8_width m9_width mesh_pitch offset_x offset_y
+add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $mesh_pitch -offset $offset_y \
+  -spacing [expr {$mesh_pitch / 2 - $m8_width}]
+add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $mesh_pitch -offset $offset_x \
+  -spacing [expr {$mesh_pitch / 2 - $m9_width}]
+
+# Cut pitches of 78 nm on V5 to V7 and 114 nm on V8 keep the via arrays to
+# the deck's cut spacing, which the default arrays break.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# tiles, from their M5 straps up to M8
+define_pdn_grid -name tile -macro -cells $floorplan(tile_master) -grid_over_boundary \
+  -voltage_domains CORE -halo $floorplan(halo)
+add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch 0.078
