@@ -140,9 +140,11 @@ update of the same coefficient in the same cycle.
 TAPS
 ~~~~
 
-TAPS is the sizing parameter of the tile. It is 24 in this plan, may be set
-from 16 to 28, and is chosen after the first placement to bring the tile
-nearest 26,000 placed cells. It is a localparam of the tile, so the top
+TAPS is the sizing parameter of the tile. It may be set from 16 to 28 and is
+chosen after the first placement to bring the tile nearest 26,000 placed
+cells. The first placement at 24 taps held 12,892 cells, so TAPS is 28, the
+top of the range, which places at about 14,100 cells. The planned 26,000 is
+not reached, and no logic is added to approach it. It is a localparam of the tile, so the top
 instantiates the tile without overrides and the hardened views stay valid for
 all instances.
 
@@ -429,7 +431,8 @@ the column registers of one pair (15 flops), one victim's ADC alignment
 registers (120 flops), and repeaters for up to 504 partial-sum wires, which
 fill a small share of its 8 um by 316.8 um of rows.
 
-Measured sizes are recorded here after the first placement:
+Measured sizes from the first placements (runs tile-taps24, tile-taps28 and
+top-placement in runs/):
 
 .. list-table::
    :header-rows: 1
@@ -438,24 +441,27 @@ Measured sizes are recorded here after the first placement:
    * - figure
      - estimate
      - measured
-   * - tile cells at 24 taps
+   * - tile placed cells
      - 26,000
-     - not yet measured
+     - 12,892 at 24 taps, 14,142 at 28 taps
    * - tile mean cell area
      - 0.112 um2
-     - not yet measured
+     - 0.143 um2 at 28 taps
    * - tile outline
      - 70.2 x 70.2 um
-     - not yet measured
+     - 59.616 x 58.320 um
    * - top's own cells
      - 14,000
-     - not yet measured
+     - 6,493 synthesized, 13,040 placed
    * - die outline
      - 336.8 x 336.8 um
-     - not yet measured
+     - 270.864 x 265.680 um (1.02:1)
+   * - channels
+     - 8 um
+     - 5.184 um between columns, 4.320 um between rows
    * - TAPS chosen
      - 24
-     - not yet chosen
+     - 28
 
 Top pin edges
 ~~~~~~~~~~~~~

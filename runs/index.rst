@@ -1,0 +1,98 @@
+Runs
+====
+
+Each row is a run that decided something. Times are at SS with 5% OCV for
+setup and at SS and FF for hold, from the flow's own reports with estimated
+parasitics unless the stage is routed. Area is standard-cell area without
+fill. The record named in the last column gives the paths and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold SS / FF (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - tile-24-1
+     - a7336cf
+     - xtc_tile
+     - clock tree
+     - +32.1
+     - 0
+     - +24.9 / +10.0
+     - 0.099
+     - not run
+     - 13,059
+     - 1,958.9
+     - tile-taps24
+   * - tile-28-1
+     - dba3ef7
+     - xtc_tile
+     - placement
+     - -19.3
+     - -68.9
+     - -9.4 / -10.6 (ideal)
+     - 0.099
+     - not run
+     - 14,142
+     - 2,025.8
+     - tile-taps28
+   * - tile-28-1
+     - dba3ef7
+     - xtc_tile
+     - clock tree
+     - +21.2
+     - 0
+     - +19.0 / +9.4
+     -
+     - not run
+     - 14,338
+     - 2,054.0
+     - tile-taps28
+   * - top-A
+     - draft
+     - xtc_top
+     - placement (failed)
+     - -4,958
+     - -1,070,822
+     - not run
+     -
+     - not run
+     - 32,098
+     - 3,754
+     - top-placement
+   * - top-D
+     - draft
+     - xtc_top
+     - placement
+     - +30.4
+     - 0
+     - not run
+     -
+     - not run
+     - 12,881
+     - 1,934
+     - top-placement
+   * - top-E
+     - 3636569
+     - xtc_top
+     - placement
+     - -51.0
+     - -84.2
+     - -0.1 (FF, ideal)
+     -
+     - not run
+     - 13,040
+     - 1,941
+     - top-placement
+
+Runs marked draft used the top's RTL while it was being written, before it
+was first committed.
