@@ -27,16 +27,32 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	TILE_LIB_FAST=$(abspath $(TILE_LIB_FAST)) \
 	TILE_GDS=$(abspath $(TILE_GDS))
 
+# timing of a stage in both modes at both corners
+define top_report
+	for mode in func shift; do \
+	  $(3) DB=$(TOP_RESULTS)/$(2) SDC=constraints/xtc_top_$$mode.sdc OUT=$(TOP_BUILD)/$(1)_$$mode \
+	    ASAP7_USE_VT="$(TOP_FLAVOURS)" TILE_LIB_SLOW=$(TILE_LIB_SLOW) TILE_LIB_FAST=$(TILE_LIB_FAST) \
+	    $(ROUTER) -threads $(TOP_THREADS) -exit -no_init flow/xtc_top/report_place.tcl \
+	    > $(TOP_BUILD)/$(1)_report_$$mode.log 2>&1 || exit 1; \
+	done
+endef
+
 top_hash = $(shell { echo '$(1)'; cat $(2); } | sha256sum | cut -c1-16)
 
 TOP_SYNTH := $(TOP_BUILD)/stamps/synth.$(call top_hash,$(TOP_FLAVOURS),$(TOP_RTL) constraints/xtc_top.sdc $(SYNTH_SCRIPT) $(TILE_LIB_SLOW) $(TILE_LEF))
-TOP_FLOORPLAN := $(TOP_BUILD)/stamps/floorplan.$(call top_hash,$(TOP_SYNTH),scripts/floorplan.py $(TILE_LEF) $(TOP_CONFIG) flow/xtc_top/macros.tcl flow/xtc_top/regions.tcl flow/xtc_top/pdn.tcl flow/xtc_top/wire_rc.tcl flow/common/scan_swap.tcl)
+TOP_FLOORPLAN := $(TOP_BUILD)/stamps/floorplan.$(call top_hash,$(TOP_SYNTH),scripts/floorplan.py $(TILE_LEF) $(TOP_CONFIG) flow/xtc_top/macros.tcl flow/xtc_top/regions.tcl flow/xtc_top/pdn.tcl flow/xtc_top/pdn_cleanup.tcl flow/xtc_top/wire_rc.tcl flow/common/scan_swap.tcl)
 TOP_PLACE := $(TOP_BUILD)/stamps/place.$(call top_hash,$(TOP_FLOORPLAN),flow/common/scan_stitch.tcl flow/xtc_top/report_place.tcl flow/xtc_top/image.tcl)
+TOP_CTS := $(TOP_BUILD)/stamps/cts.$(call top_hash,$(TOP_PLACE),flow/xtc_top/clock_tree.tcl flow/xtc_top/clock_balance.tcl flow/xtc_top/post_cts.tcl)
+TOP_ROUTE := $(TOP_BUILD)/stamps/route.$(call top_hash,$(TOP_CTS),$(TOP_CONFIG) flow/xtc_top/global_route.tcl)
+TOP_FINAL := $(TOP_BUILD)/stamps/final.$(call top_hash,$(TOP_ROUTE),flow/xtc_top/final.tcl $(TILE_GDS))
 
-.PHONY: top-synth top-floorplan top-place top-early top-check-floorplan
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-early top-check-floorplan
 top-synth: $(TOP_SYNTH)
 top-floorplan: $(TOP_FLOORPLAN)
 top-place: $(TOP_PLACE)
+top-cts: $(TOP_CTS)
+top-route: $(TOP_ROUTE)
+top-final: $(TOP_FINAL)
 
 $(TOP_SYNTH):
 	rm -rf $(TOP_BUILD)/synth $(TOP_BUILD)/stamps/synth.*
@@ -63,12 +79,7 @@ $(TOP_PLACE): $(TOP_FLOORPLAN)
 	$(TOP_ORFS) do-place
 	DB=$(TOP_RESULTS)/3_place.odb DEF=$(TOP_BUILD)/placed.def \
 	  $(ROUTER) -exit -no_init flow/xtc_top/write_def.tcl > $(TOP_BUILD)/write_def.log 2>&1
-	for mode in func shift; do \
-	  DB=$(TOP_RESULTS)/3_place.odb SDC=constraints/xtc_top_$$mode.sdc OUT=$(TOP_BUILD)/place_$$mode \
-	    ASAP7_USE_VT="$(TOP_FLAVOURS)" TILE_LIB_SLOW=$(TILE_LIB_SLOW) TILE_LIB_FAST=$(TILE_LIB_FAST) \
-	    $(ROUTER) -threads $(TOP_THREADS) -exit -no_init flow/xtc_top/report_place.tcl \
-	    > $(TOP_BUILD)/place_report_$$mode.log 2>&1 || exit 1; \
-	done
+	$(call top_report,place,3_place.odb,)
 	LEFS="$(TILE_LEF)" DEF=$(TOP_BUILD)/placed.def PNG=$(TOP_BUILD)/placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/xtc_top/image.tcl > $(TOP_BUILD)/image.log 2>&1
 	touch $@
@@ -79,3 +90,55 @@ top-early: $(TOP_PLACE)
 top-check-floorplan: $(TOP_PLACE)
 	python3 scripts/check_floorplan.py --top-def $(TOP_BUILD)/placed.def --tile-lef $(TILE_LEF) \
 	  --tile-def build/xtc_tile/placed.def --tile-netlist build/xtc_tile/synth/synth.v
+
+$(TOP_CTS): $(TOP_PLACE)
+	rm -f $(TOP_BUILD)/stamps/cts.*
+	$(TOP_ORFS) do-cts
+	$(call top_report,cts,4_cts.odb,CLOCK_TREE=1)
+	cat $(TOP_BUILD)/cts_func/summary.txt
+	touch $@
+
+$(TOP_ROUTE): $(TOP_CTS)
+	rm -f $(TOP_BUILD)/stamps/route.*
+	$(TOP_ORFS) do-route
+	DB=$(TOP_RESULTS)/5_route.odb DEF=$(TOP_BUILD)/routed.def \
+	  $(ROUTER) -exit -no_init flow/xtc_top/write_def.tcl > $(TOP_BUILD)/write_routed_def.log 2>&1
+	touch $@
+
+$(TOP_FINAL): $(TOP_ROUTE)
+	rm -f $(TOP_BUILD)/stamps/final.*
+	$(TOP_ORFS) do-finish do-gds
+	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+	$(call top_report,final,6_final.odb,CLOCK_TREE=1 SPEF=$(TOP_RESULTS)/6_final.spef)
+	cat $(TOP_BUILD)/final_func/summary.txt $(TOP_BUILD)/final_shift/summary.txt
+	LEFS="$(TILE_LEF)" DEF=$(TOP_BUILD)/final.def PNG=$(TOP_BUILD)/final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/xtc_top/image.tcl > $(TOP_BUILD)/final_image.log 2>&1
+	touch $@
+
+# flat checks of the routed array: the top's and the tile's routed netlists,
+# with the tile's parasitics on each of the 16 copies
+TOP_FLAT = ASAP7_USE_VT="$(TOP_FLAVOURS)" \
+	TOP_NETLIST=$(TOP_RESULTS)/6_final.v TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+	TILE_NETLIST=$(TILE_RESULTS)/6_final.v TILE_SPEF=$(TILE_RESULTS)/6_final.spef
+
+.PHONY: top-flat-timing top-clock-check
+top-flat-timing: $(TOP_FINAL)
+	status=0; \
+	for corner in slow fast; do \
+	  CORNER=$$corner MODE=func OUT=$(TOP_BUILD)/flat_timing_$$corner.txt $(TOP_FLAT) \
+	    $(ROUTER) -threads $(TOP_THREADS) -exit -no_init scripts/flat_timing.tcl \
+	    > $(TOP_BUILD)/flat_timing_$$corner.log 2>&1 || status=1; \
+	  cat $(TOP_BUILD)/flat_timing_$$corner.txt; \
+	done; \
+	exit $$status
+
+top-clock-check: $(TOP_FINAL)
+	status=0; \
+	for corner in slow fast; do \
+	  CORNER=$$corner MODE=func OUT=$(TOP_BUILD)/clock_array_$$corner.txt $(TOP_FLAT) \
+	    $(ROUTER) -threads $(TOP_THREADS) -exit -no_init scripts/clock_array.tcl \
+	    > $(TOP_BUILD)/clock_array_$$corner.log 2>&1 || status=1; \
+	  cat $(TOP_BUILD)/clock_array_$$corner.txt; \
+	done; \
+	exit $$status

@@ -1,6 +1,7 @@
 # The trunk and the H-tree are placed here and kept. The tree builder then
-# makes only the local trees under the 16 leaves, where it balances the top's
-# registers against the insertion delay that each tile's model gives.
+# makes only the local trees, first behind the clock gates and then under the
+# 16 leaves, where it balances the top's registers against the insertion delay
+# that each tile's model gives.
 source $::env(TOP_FLOORPLAN_TCL)
 
 set block [ord::get_db_block]
@@ -118,22 +119,29 @@ dict for {leaf count} $leaves {
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
 foreach net [concat $trunk [lrange $tree 0 end-[llength $drivers]]] {
   assign_ndr -ndr clock_trunk -net [$net getName]
-}
-foreach net [concat $trunk [lrange $tree 0 end-[llength $drivers]]] {
   set_dont_touch [get_nets [$net getName]]
 }
 foreach name $clock_cells {
   set_dont_touch [get_cells $name]
 }
 
-# local trees under the leaves, behind the clock gates and on hclk
-set local [lmap driver $drivers {[lindex $driver 1] getName}]
+# trees behind the clock gates
+# These are built ahead of the leaf trees, so that the leaf trees see the time
+# behind each gate and balance it against the free registers and the tiles.
+# Built in the same pass as the leaves, every gated branch came out 70 to
+# 250 ps later than its neighbours.
+set gated {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend local [[[$inst findITerm GCLK] getNet] getName]
+    lappend gated [[[$inst findITerm GCLK] getNet] getName]
   }
 }
+clock_tree_synthesis -clk_nets $gated -sink_clustering_enable -repair_clock_nets \
+  -buf_list $::env(CTS_BUF_LIST)
+
+# leaf trees and hclk, built by the flow's own step
+set local [lmap driver $drivers {[lindex $driver 1] getName}]
 lappend local [[[$block findBTerm hclk] getNet] getName]
 set ::env(CTS_ARGS) [list -clk_nets $local -sink_clustering_enable -repair_clock_nets \
   -buf_list $::env(CTS_BUF_LIST)]
-puts "clock trunk [llength $trunk] buffers, H-tree [llength $tree] buffers, [llength $local] local trees"
+puts "clock trunk [llength $trunk] buffers, H-tree [llength $tree] buffers, [llength $gated] gated trees, [llength $local] leaf trees"

@@ -28,6 +28,7 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/regions.tcl
 export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/common/scan_swap.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/pdn_cleanup.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -45,10 +46,20 @@ export PRE_CTS_TCL = $(TOP_FLOW)/clock_tree.tcl
 export TOP_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
 export TOP_CLOCK_REPEAT = 60
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export TOP_TILE_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
+
+# finishing
+# The platform gives no density rules, so the empty rows get filler cells and
+# the metal layers no fill.
+export USE_FILL = 0
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl
 
 # reports
 export SKIP_REPORT_METRICS = 1

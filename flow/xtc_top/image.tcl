@@ -14,4 +14,4 @@ foreach net [$block getNets] {
     }
   }
 }
-save_image -resolution 0.2 $::env(PNG)
+save_image -resolution 0.4 $::env(PNG)

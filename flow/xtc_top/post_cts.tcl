@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 # The port delays follow the mean clock arrival at the port registers, which
 # is known only once the tree stands, so the constraints are read again
 # before timing repair.

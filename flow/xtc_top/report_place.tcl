@@ -13,9 +13,20 @@ foreach corner {slow fast} code {SS FF} tile_lib [list $::env(TILE_LIB_SLOW) $::
   read_liberty -corner $corner $tile_lib
 }
 read_db $::env(DB)
+if {[info exists ::env(CLOCK_TREE)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
+if {[info exists ::env(CLOCK_TREE)]} {
+  set_propagated_clock [all_clocks]
+}
 source [file join [file dirname [info script]] wire_rc.tcl]
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+  read_spef -corner slow $::env(SPEF)
+  read_spef -corner fast $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # cells and areas
 set block [ord::get_db_block]
@@ -31,7 +42,7 @@ foreach inst [$block getInsts] {
     set tile_area [expr {$tile_area + $area}]
     continue
   }
-  if {[string match TAPCELL* [$master getName]]} {
+  if {[string match TAPCELL* [$master getName]] || [$master getType] eq "CORE_SPACER"} {
     continue
   }
   incr cells

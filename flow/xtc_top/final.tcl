@@ -1,0 +1,7 @@
+# The platform leaves M8 and M9 without resistance, which stops the drop
+# analysis of the final report. These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# supply pins of the tree's and the repairs' cells
+global_connect
