@@ -43,11 +43,11 @@ set outside [at_mean_arrival clk]
 
 # Every tile input is driven by a column or row register of the top, placed in
 # a channel or the east strip, and psum and cfg_rdata go to registers there.
-# Such a register and up to 350 um of repeated M6 and M7 wire take half the
-# period, so each port gets 500 ps outside and the tile keeps 470 ps.
+# That register and its repeated M6 and M7 wire get 600 ps outside the tile,
+# which leaves the tile 370 ps at each edge.
 set tile_inputs [get_ports {rst sym_* sgn_* err_* cfg_sel cfg_write cfg_addr* cfg_wdata* scan_in*}]
 set tile_outputs [get_ports {psum* cfg_rdata* scan_out*}]
-set_input_delay {*}$outside -max 500 $tile_inputs
+set_input_delay {*}$outside -max 600 $tile_inputs
 set_input_delay {*}$outside -min 0 $tile_inputs
-set_output_delay {*}$outside -max 500 $tile_outputs
+set_output_delay {*}$outside -max 600 $tile_outputs
 set_output_delay {*}$outside -min 0 $tile_outputs

@@ -30,7 +30,7 @@ endef
 tile_hash = $(shell { echo '$(1)'; cat $(2); } | sha256sum | cut -c1-16)
 
 TILE_SYNTH := $(TILE_BUILD)/stamps/synth.$(call tile_hash,$(TILE_FLAVOURS),$(TILE_RTL) constraints/xtc_tile.sdc $(SYNTH_SCRIPT))
-TILE_FLOORPLAN := $(TILE_BUILD)/stamps/floorplan.$(call tile_hash,$(TILE_SYNTH),$(TILE_CONFIG) scripts/floorplan.py flow/xtc_tile/pdn.tcl flow/common/scan_swap.tcl)
+TILE_FLOORPLAN := $(TILE_BUILD)/stamps/floorplan.$(call tile_hash,$(TILE_SYNTH),$(TILE_CONFIG) scripts/floorplan.py flow/xtc_tile/pdn.tcl flow/xtc_tile/straps.tcl flow/common/scan_swap.tcl)
 TILE_PLACE := $(TILE_BUILD)/stamps/place.$(call tile_hash,$(TILE_FLOORPLAN),flow/common/scan_stitch.tcl flow/xtc_tile/write_def.tcl)
 TILE_CTS := $(TILE_BUILD)/stamps/cts.$(call tile_hash,$(TILE_PLACE),flow/xtc_tile/post_cts.tcl)
 TILE_ROUTE := $(TILE_BUILD)/stamps/route.$(call tile_hash,$(TILE_CTS),$(TILE_CONFIG))

@@ -9,12 +9,12 @@ sdc = ["constraints/xtc_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/xtc_tile_shift.sdc"]
 
-# Each port has half the core period outside the tile, as the top's stage
-# plan leaves it (Clocks, resets and modes, and Pipeline).
+# Each port has 600 ps outside the tile, as the specification's timing
+# budgets give the hardened tile.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 

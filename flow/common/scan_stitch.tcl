@@ -81,7 +81,7 @@ foreach {clock count} $::env(SCAN_CHAINS) {
     if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
       error "scan stitch: no port scan_in or scan_out \[$number\]"
     }
-    lappend ports [list [[$scan_in getBBox] xMin] $scan_in $scan_out]
+    lappend ports [list [[$scan_in getBBox] xMin] $scan_in $scan_out $number]
   }
   set ports [lsort -integer -index 0 $ports]
 
@@ -106,7 +106,7 @@ foreach {clock count} $::env(SCAN_CHAINS) {
     }
 
     # wire the chain
-    lassign [lindex $ports $index] x scan_in scan_out
+    lassign [lindex $ports $index] x scan_in scan_out number
     set previous [$scan_in getNet]
     if {$previous eq "NULL"} {
       set previous [odb::dbNet_create $block [$scan_in getName]]
@@ -119,10 +119,23 @@ foreach {clock count} $::env(SCAN_CHAINS) {
       set previous [net_of [$inst findITerm QN]]
     }
 
-    # the chain's last flop takes scan_out from the tie cell of the RTL
+    # The port is tied off in the RTL. The chain's last flop also feeds logic,
+    # so it reaches the port through a buffer of its own, placed by the port.
     set tied [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $previous
+    set flavour [lindex [split [[[lindex $order end] getMaster] getName] _] end]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_$flavour] scan_out_buffer_$number]
+    [$buffer findITerm A] connect $previous
+    set port_net [odb::dbNet_create $block scan_out_port_$number]
+    [$buffer findITerm Y] connect $port_net
+    $scan_out connect $port_net
+    set pin [$scan_out getBBox]
+    set core [$block getCoreArea]
+    set master [$buffer getMaster]
+    $buffer setLocation \
+      [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}] \
+      [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setPlacementStatus PLACED
     if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
       foreach iterm [$tied getITerms] {
         set tie [$iterm getInst]
@@ -142,3 +155,4 @@ foreach {clock count} $::env(SCAN_CHAINS) {
 if {[dict size $flops]} {
   error "scan stitch: no chains for clocks [dict keys $flops]"
 }
+global_connect

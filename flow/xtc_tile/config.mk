@@ -25,6 +25,7 @@ include $(TILE_OUTLINE)
 endif
 export POST_FLOORPLAN_TCL = $(TILE_ROOT)/flow/common/scan_swap.tcl
 export PDN_TCL = $(TILE_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TILE_FLOW)/straps.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 

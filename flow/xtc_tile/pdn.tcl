@@ -5,6 +5,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The M5 straps are the supply pins, which the top reaches from M6 above.
+# The M4 straps are added after the grid is built, in straps.tcl.
 define_pdn_grid -name tile -voltage_domains CORE -pins M5
 
 # rails
