@@ -1,0 +1,1257 @@
+module xtc_tb;
+
+  import xtc_tb_pkg::*;
+
+  real   period_ns = 1.0;
+  string test_name = "workload";
+  int    seed = 1;
+
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  bit   clk_run = 1;
+
+  logic         rst_n = 1'b0;
+  logic         tx_valid = 1'b0;
+  logic [31:0]  tx_sym = '0;
+  logic         adc_valid = 1'b0;
+  logic [79:0]  adc_data = '0;
+  logic         err_valid = 1'b0;
+  logic [7:0]   err_sign = '0;
+  logic         out_valid;
+  logic [95:0]  out_data;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [107:0] scan_in = '0;
+  logic [107:0] scan_out;
+
+  logic        hresetn;
+  logic        hsel;
+  logic [11:0] haddr;
+  logic [1:0]  htrans;
+  logic        hwrite;
+  logic [2:0]  hsize;
+  logic [31:0] hwdata;
+  logic        hready;
+  logic        hreadyout;
+  logic [31:0] hrdata;
+  logic        hresp;
+
+  xtc_top dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .tx_valid  (tx_valid),
+    .tx_sym    (tx_sym),
+    .adc_valid (adc_valid),
+    .adc_data  (adc_data),
+    .err_valid (err_valid),
+    .err_sign  (err_sign),
+    .out_valid (out_valid),
+    .out_data  (out_data),
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hwdata    (hwdata),
+    .hready    (hready),
+    .hreadyout (hreadyout),
+    .hrdata    (hrdata),
+    .hresp     (hresp),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  xtc_tb_model u_model (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .tx_valid  (tx_valid),
+    .tx_sym    (tx_sym),
+    .adc_valid (adc_valid),
+    .adc_data  (adc_data),
+    .err_valid (err_valid),
+    .err_sign  (err_sign),
+    .out_valid (out_valid),
+    .out_data  (out_data)
+  );
+
+  xtc_tb_ahb u_ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hwdata    (hwdata),
+    .hready    (hready),
+    .hreadyout (hreadyout),
+    .hrdata    (hrdata),
+    .hresp     (hresp)
+  );
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      if (clk_run || clk) clk = ~clk;
+    end
+  end
+
+  // hclk phase chosen so that its edges never meet those of clk at 1 ns
+  initial begin
+    #1.37;
+    forever #2.0 hclk = ~hclk;
+  end
+
+  initial begin
+    #(400000.0 * (period_ns > 1.0 ? period_ns : 1.0));
+    fail("watchdog");
+    $finish;
+  end
+
+  // traffic settings
+  int tx_percent = 0;
+  int adc_percent = 0;
+  int err_percent = 0;
+  int err_negative_percent = 50;
+  int adapt_hold = 0;
+  int force_valid = 0;
+  int tx_pattern = 0;
+  bit channel_on = 0;
+  bit closed_loop = 0;
+  int loop_lag = 0;
+  longint last_error_cycle = -100;
+
+  localparam int PATTERN_RANDOM = 0;
+  localparam int PATTERN_POSITIVE = 1;
+  localparam int PATTERN_NEGATIVE = 2;
+  localparam int PATTERN_EXTREME = 3;
+
+  // bench-side history, indexed by the cycle of the drive
+  longint      cycle = 0;
+  int          level_history [PAIRS][2 * TAPS];
+  logic [15:0] channel [TILES * 32];
+  int          far_history [256][8];
+  bit          out_history_valid [256];
+  logic [95:0] out_history [256];
+  bit          drive_valid_history [64];
+  logic [79:0] drive_adc_history [64];
+
+  // measurements
+  bit     count_on = 0;
+  longint count_cycles = 0;
+  longint count_valid = 0;
+  bit     stats_on = 0;
+  longint stats_samples = 0;
+  real    stats_sum = 0.0;
+  real    stats_square = 0.0;
+  bit     latency_on = 0;
+  bit     latency_drive = 0;
+  bit     latency_strict = 0;
+  int     latency_seen = -1;
+  longint latency_inputs = 0;
+  longint latency_outputs = 0;
+
+  function automatic logic [3:0] next_code();
+    case (tx_pattern)
+      PATTERN_POSITIVE: return 4'($urandom_range(7, 0));
+      PATTERN_NEGATIVE: return 4'($urandom_range(15, 8));
+      PATTERN_EXTREME: return ($urandom_range(3, 0) == 0) ? 4'($urandom) : ($urandom_range(1, 0) ? 4'h7 : 4'h8);
+      default: return 4'($urandom);
+    endcase
+  endfunction
+
+  function automatic bit chance(int percent);
+    return $urandom_range(99, 0) < percent;
+  endfunction
+
+  function automatic logic [9:0] channel_sample(int pair, int phase, int far);
+    int sum;
+    int sample;
+    sum = 0;
+    for (int a = 0; a < pairs_count; a++)
+      for (int k = 0; k < taps_count; k++)
+        sum += int'($signed(channel[(4 * pair + a) * 32 + k])) * level_history[a][2 * TAPS - 2 + phase - k];
+    sample = ((sum + 32) >>> 6) + far + int'($urandom_range(4, 0)) - 2;
+    if (sample > 511) sample = 511;
+    if (sample < -512) sample = -512;
+    return 10'(sample);
+  endfunction
+
+  // observe the outputs of this cycle, then drive the inputs of this cycle
+  always @(negedge clk) begin
+    int slot;
+    int out_sample;
+    int lag_slot;
+    bit matched;
+    logic [3:0] code;
+    cycle++;
+    slot = int'(cycle % 256);
+    out_history_valid[slot] = out_valid;
+    out_history[slot] = out_data;
+
+    if (count_on) begin
+      count_cycles++;
+      if (out_valid) count_valid++;
+    end
+
+    if (stats_on && out_valid === 1'b1) begin
+      for (int s = 0; s < samples_count; s++) begin
+        out_sample = int'($signed(out_data[12 * s +: 12])) - 4 * far_history[int'((cycle + 247) % 256)][s];
+        stats_samples++;
+        stats_sum += out_sample;
+        stats_square += real'(out_sample) * real'(out_sample);
+      end
+    end
+
+    if (latency_on && out_valid === 1'b1) begin
+      matched = 0;
+      for (int latency = 1; latency < 20 && !matched; latency++) begin
+        lag_slot = int'((cycle + 64 - latency) % 64);
+        if (drive_valid_history[lag_slot]) begin
+          matched = 1;
+          for (int s = 0; s < samples_count; s++)
+            if (int'($signed(out_data[12 * s +: 12])) != 4 * int'($signed(drive_adc_history[lag_slot][10 * s +: 10])))
+              matched = 0;
+          if (matched) begin
+            drive_valid_history[lag_slot] = 0;
+            latency_outputs++;
+            if (latency_seen < 0) latency_seen = latency;
+            else if (latency != latency_seen) fail($sformatf("latency %0d cycles after %0d cycles before", latency, latency_seen));
+          end
+        end
+      end
+      if (!matched && latency_strict) fail($sformatf("output %h of cycle %0d matches no input", out_data, cycle));
+    end
+
+    for (int a = 0; a < pairs_count; a++)
+      for (int j = 0; j < 2 * TAPS - 2; j++) level_history[a][j] = level_history[a][j + 2];
+
+    tx_valid = (force_valid > 0) || chance(tx_percent);
+    for (int a = 0; a < pairs_count; a++) begin
+      for (int f = 0; f < phases_count; f++) begin
+        code = next_code();
+        tx_sym[8 * a + 4 * f +: 4] = code;
+        level_history[a][2 * TAPS - 2 + f] = tx_valid ? line_level(code) : 0;
+      end
+    end
+
+    adc_valid = (force_valid > 0) || chance(adc_percent);
+    if (channel_on) begin
+      for (int s = 0; s < samples_count; s++) begin
+        far_history[slot][s] = 4 * line_level(4'($urandom));
+        adc_data[10 * s +: 10] = channel_sample(s / 2, s % 2, far_history[slot][s]);
+      end
+    end else begin
+      adc_data = 80'({$urandom, $urandom, $urandom});
+      for (int s = 0; s < samples_count; s++) far_history[slot][s] = 0;
+    end
+    drive_valid_history[int'(cycle % 64)] = latency_drive && adc_valid;
+    drive_adc_history[int'(cycle % 64)] = adc_data;
+    if (latency_drive && adc_valid) latency_inputs++;
+
+    err_valid = (adapt_hold == 0) && ((force_valid > 0 && err_percent > 0) || chance(err_percent));
+    if (err_valid) last_error_cycle = cycle;
+    if (closed_loop) begin
+      lag_slot = int'((cycle + 256 - loop_lag) % 256);
+      for (int s = 0; s < samples_count; s++) begin
+        out_sample = int'($signed(out_history[lag_slot][12 * s +: 12])) - 4 * far_history[int'((cycle + 247 - loop_lag) % 256)][s];
+        err_sign[s] = out_sample < 0;
+      end
+    end else begin
+      for (int s = 0; s < samples_count; s++) err_sign[s] = chance(err_negative_percent);
+    end
+
+    scan_in = 108'({$urandom, $urandom, $urandom, $urandom});
+  end
+
+  task automatic wait_clk(int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic wait_hclk(int cycles);
+    repeat (cycles) @(posedge hclk);
+  endtask
+
+  task automatic traffic(int tx, int adc, int err, int negative = 50);
+    tx_percent = tx;
+    adc_percent = adc;
+    err_percent = err;
+    err_negative_percent = negative;
+  endtask
+
+  // rst_n moves a tenth of a period after a falling edge, away from the sampling edge
+  task automatic core_reset_assert();
+    if (clk_run) begin
+      @(negedge clk);
+      #(period_ns * 0.1);
+    end
+    rst_n = 1'b0;
+  endtask
+
+  task automatic core_reset_release();
+    if (clk_run) begin
+      @(negedge clk);
+      #(period_ns * 0.1);
+    end
+    rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset_pulse(int cycles);
+    core_reset_assert();
+    wait_clk(cycles - 1);
+    core_reset_release();
+  endtask
+
+  // mailbox
+  bit expect_core_reset = 0;
+  bit command_junk = 0;
+
+  function automatic logic [31:0] status_word(bit busy, bit done, bit aborted, bit not_ready, bit core_reset);
+    logic [31:0] word;
+    word = '0;
+    word[STATUS_BUSY] = busy;
+    word[STATUS_DONE] = done;
+    word[STATUS_ABORTED] = aborted;
+    word[STATUS_NOT_READY] = not_ready;
+    word[STATUS_CORE_RESET] = core_reset;
+    return word;
+  endfunction
+
+  task automatic read_status(output logic [31:0] status);
+    u_ahb.read(MB_STATUS, status);
+    if (status[31:5] !== '0) fail($sformatf("MB_STATUS %h has bits above 4", status));
+  endtask
+
+  // BUSY must clear within 20 hclk cycles of the command at 1 ns, longer with a slower clk
+  function automatic longint busy_limit();
+    return (period_ns > 1.0) ? longint'(20.0 * period_ns) + 4 : 20;
+  endfunction
+
+  longint busy_longest = 0;
+
+  task automatic poll_idle(longint since, output logic [31:0] status, input longint limit = 0);
+    if (limit == 0) limit = busy_limit();
+    forever begin
+      read_status(status);
+      if (!status[STATUS_BUSY]) break;
+      if (status[STATUS_DONE] || status[STATUS_ABORTED])
+        fail($sformatf("MB_STATUS %h: DONE or ABORTED with BUSY", status));
+      if (u_ahb.cycle_count - since > limit) begin
+        fail($sformatf("mailbox still BUSY %0d hclk cycles after the command", u_ahb.cycle_count - since));
+        break;
+      end
+    end
+  endtask
+
+  task automatic mailbox(int target, int addr, bit write, logic [15:0] value, output logic [15:0] rdata,
+                         output logic [31:0] status);
+    logic [31:0] command;
+    logic [31:0] junk;
+    logic [31:0] data;
+    int id;
+    ahb_result result;
+    command = command_word(target, addr, write);
+    junk = command_junk ? ($urandom & 32'hfffe_e0e0) : 32'h0;
+    if (write) u_ahb.issue(u_ahb.word(1'b1, MB_WDATA, {16'($urandom), value}, RESPONSE_OKAY), id);
+    u_ahb.issue(u_ahb.word(1'b1, MB_CMD, command | junk, RESPONSE_OKAY), id);
+    u_ahb.await(id, result);
+    wait_hclk(2);
+    poll_idle(result.cycle, status);
+    if (u_ahb.cycle_count - result.cycle > busy_longest) busy_longest = u_ahb.cycle_count - result.cycle;
+    if (status !== status_word(0, 1, 0, 0, expect_core_reset))
+      fail($sformatf("mailbox command %h ended with MB_STATUS %h", command, status));
+    if (command_junk) u_ahb.check_read(MB_CMD, command);
+    rdata = '0;
+    if (!write) begin
+      u_ahb.read(MB_RDATA, data);
+      if (data[31:16] !== '0) fail($sformatf("MB_RDATA %h has bits above 15", data));
+      rdata = data[15:0];
+    end
+  endtask
+
+  function automatic bit is_coefficient(int target, int addr);
+    return target < TILES && addr < TAPS;
+  endfunction
+
+  // a write lands in the core at a cycle the bench cannot know, so updates
+  // stop around it and the data of the row it changes is not compared
+  task automatic serve_write(int target, int addr, logic [15:0] value);
+    logic [15:0] rdata;
+    logic [31:0] status;
+    adapt_hold++;
+    while (cycle - last_error_cycle < 8) @(negedge clk);
+    if (is_coefficient(target, addr)) u_model.mask_row(target / 4, 1);
+    u_model.config_write(target, addr, value);
+    mailbox(target, addr, 1, value, rdata, status);
+    wait_clk(target == LAG_TARGET ? 64 : 14);
+    if (is_coefficient(target, addr)) u_model.mask_row(target / 4, 0);
+    adapt_hold--;
+  endtask
+
+  task automatic serve_read(int target, int addr, output logic [15:0] value);
+    logic [31:0] status;
+    logic [15:0] expected;
+    if (is_coefficient(target, addr)) u_model.watch_begin(target, addr);
+    else expected = u_model.config_value(target, addr);
+    mailbox(target, addr, 0, 16'h0, value, status);
+    if (is_coefficient(target, addr)) begin
+      if (!u_model.watch_end(value))
+        fail($sformatf("tile %0d coefficient %0d reads %h, model has %h", target, addr, value,
+                       16'(u_model.coef[target][addr])));
+    end else if (value !== expected) begin
+      fail($sformatf("target %0d address %0d reads %h, expected %h", target, addr, value, expected));
+    end
+  endtask
+
+  // one process runs the mailbox commands, so that their long bodies are
+  // compiled once rather than at every call
+  bit          request_write;
+  int          request_target;
+  int          request_addr;
+  logic [15:0] request_value;
+  bit          request_pending = 0;
+
+  initial forever begin
+    wait (request_pending);
+    if (request_write) serve_write(request_target, request_addr, request_value);
+    else serve_read(request_target, request_addr, request_value);
+    request_pending = 0;
+  end
+
+  task automatic config_write(int target, int addr, logic [15:0] value);
+    request_write = 1;
+    request_target = target;
+    request_addr = addr;
+    request_value = value;
+    request_pending = 1;
+    wait (!request_pending);
+  endtask
+
+  task automatic config_read(int target, int addr, output logic [15:0] value);
+    request_write = 0;
+    request_target = target;
+    request_addr = addr;
+    request_pending = 1;
+    wait (!request_pending);
+    value = request_value;
+  endtask
+
+  task automatic config_check(int target, int addr);
+    logic [15:0] value;
+    config_read(target, addr, value);
+  endtask
+
+  task automatic set_all_steps(int step_value, int freeze_value = 0);
+    for (int t = 0; t < tiles_count; t++) config_write(t, CONTROL_ADDR, 16'({freeze_value[0], 4'(step_value)}));
+  endtask
+
+  function automatic logic [15:0] random_coefficient(int magnitude);
+    int value;
+    value = int'($urandom_range(2 * magnitude, 0)) - magnitude;
+    return 16'(value * 16 + int'($urandom_range(15, 0)));
+  endfunction
+
+  task automatic wait_core_ready();
+    logic [31:0] status;
+    longint since;
+    since = u_ahb.cycle_count;
+    forever begin
+      read_status(status);
+      if (!status[STATUS_NOT_READY] && !status[STATUS_BUSY]) break;
+      if (u_ahb.cycle_count - since > 200) begin
+        fail($sformatf("core not ready, MB_STATUS %h", status));
+        break;
+      end
+    end
+  endtask
+
+  task automatic clear_core_reset();
+    logic [31:0] status;
+    read_status(status);
+    u_ahb.write(MB_STATUS, 32'h0000_0010);
+    expect_core_reset = 0;
+    status[STATUS_CORE_RESET] = 1'b0;
+    u_ahb.check_read(MB_STATUS, status);
+  endtask
+
+  // a short core reset can go unseen by the fabric
+  task automatic settle_core_reset();
+    logic [31:0] status;
+    wait_core_ready();
+    read_status(status);
+    if (status[STATUS_CORE_RESET]) clear_core_reset();
+  endtask
+
+  // fabric reset released with a write and a read in its first cycle
+  task automatic release_fabric(logic [31:0] wdata);
+    int id;
+    ahb_request request;
+    u_ahb.issue(u_ahb.word(1'b1, MB_WDATA, wdata, RESPONSE_OKAY), id);
+    request = u_ahb.word(1'b0, MB_WDATA, '0, RESPONSE_OKAY);
+    request.rdata_expected = {16'h0, wdata[15:0]};
+    request.rdata_mask = '1;
+    u_ahb.issue(request, id);
+    u_ahb.reset_request = 0;
+    u_ahb.drain();
+  endtask
+
+  task automatic start_up(bit clock_stopped = 0);
+    clk_run = !clock_stopped;
+    rst_n = 1'b0;
+    wait_hclk(4);
+    release_fabric(32'h5a5a_c3c3);
+    if (clock_stopped) return;
+    wait_clk(10);
+    core_reset_release();
+    wait_core_ready();
+    expect_core_reset = 1;
+    u_ahb.check_read(MB_STATUS, status_word(0, 0, 0, 0, 1));
+    clear_core_reset();
+  endtask
+
+  task automatic read_back_tile(int target);
+    for (int k = 0; k < taps_count; k++) config_check(target, k);
+    config_check(target, CONTROL_ADDR);
+  endtask
+
+  task automatic finish_run();
+    u_ahb.drain();
+    wait_clk(20);
+    if (u_model.reset_seen == 0) fail("the core reset never acted");
+    if (busy_longest > 0) $display("FIGURE mailbox_busy_hclk %0d", busy_longest);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", error_count);
+    $finish;
+  endtask
+
+  task automatic run_workload();
+    realtime window_start;
+    start_up();
+    traffic(100, 100, 0);
+    set_all_steps(6);
+    config_write(LAG_TARGET, 0, 16'd7);
+    traffic(100, 100, 100);
+    wait_clk(300);
+
+    force_valid++;
+    wait_clk(20);
+    count_cycles = 0;
+    count_valid = 0;
+    count_on = 1;
+    window_start = $realtime;
+    wait_clk(2000);
+    count_on = 0;
+    $display("FIGURE samples_per_cycle %0.3f", 8.0 * real'(count_valid) / real'(count_cycles));
+    $display("FIGURE workload_start_ns %0.0f", window_start);
+    $display("FIGURE workload_end_ns %0.0f", $realtime);
+    force_valid--;
+
+    for (int i = 0; i < 3; i++) config_check($urandom_range(TILES - 1, 0), $urandom_range(TAPS - 1, 0));
+    config_check($urandom_range(TILES - 1, 0), CONTROL_ADDR);
+    config_check(LAG_TARGET, 0);
+  endtask
+
+  task automatic run_latency();
+    start_up();
+    traffic(100, 70, 0);
+    wait_clk(30);
+    latency_on = 1;
+    latency_drive = 1;
+    wait_clk(20);
+    latency_strict = 1;
+    wait_clk(800);
+    latency_strict = 0;
+    latency_drive = 0;
+    wait_clk(25);
+    latency_on = 0;
+    if (latency_inputs == 0 || latency_inputs != latency_outputs)
+      fail($sformatf("%0d samples in, %0d found at the output", latency_inputs, latency_outputs));
+    if (latency_seen > 0) $display("FIGURE latency_cycles %0d", latency_seen);
+
+    // the same latency with taps, updates and gaps, held by the model
+    for (int v = 0; v < pairs_count; v++)
+      for (int k = 0; k < 2; k++) config_write(4 * v + (v + k) % PAIRS, k * 7 + v, random_coefficient(600));
+    traffic(90, 80, 100);
+    wait_clk(400);
+  endtask
+
+  task automatic run_converge();
+    real initial_power;
+    real mean;
+    real power;
+    logic [15:0] value;
+    int deviation;
+    int worst;
+    start_up();
+    $readmemh("tests/cases/channel.hex", channel);
+    config_write(LAG_TARGET, 0, 16'd3);
+    loop_lag = 3;
+    channel_on = 1;
+    closed_loop = 1;
+    traffic(100, 100, 0);
+    wait_clk(60);
+
+    stats_samples = 0;
+    stats_sum = 0.0;
+    stats_square = 0.0;
+    stats_on = 1;
+    wait_clk(300);
+    stats_on = 0;
+    initial_power = stats_square / real'(stats_samples);
+
+    // STEP 4 from reset, then 2
+    traffic(100, 100, 100);
+    wait_clk(1200);
+    set_all_steps(2);
+    wait_clk(400);
+
+    stats_samples = 0;
+    stats_sum = 0.0;
+    stats_square = 0.0;
+    stats_on = 1;
+    wait_clk(400);
+    stats_on = 0;
+    mean = stats_sum / real'(stats_samples);
+    power = stats_square / real'(stats_samples);
+    $display("FIGURE residual_power_start %0.1f", initial_power);
+    $display("FIGURE residual_power %0.1f", power);
+    $display("FIGURE residual_mean %0.3f", mean);
+    if (power > 400.0 || power * 100.0 > initial_power)
+      fail($sformatf("residual power %0.1f after convergence, %0.1f before", power, initial_power));
+    if (mean > 1.5 || mean < -1.5) fail($sformatf("residual mean %0.3f after convergence", mean));
+
+    traffic(100, 100, 0);
+    wait_clk(20);
+    worst = 0;
+    for (int t = 0; t < tiles_count; t++) begin
+      for (int k = 0; k < taps_count; k++) begin
+        if (!(t == 0 || t == 15 || (t % 5 == 0 && k < 8) || k == 2 || k == 3)) continue;
+        config_read(t, k, value);
+        deviation = coef_taps(int'($signed(value))) - int'($signed(channel[t * 32 + k]));
+        if (deviation < 0) deviation = -deviation;
+        if (deviation > worst) worst = deviation;
+        if (deviation > 12)
+          fail($sformatf("tile %0d tap %0d converged to %0d, channel has %0d", t, k,
+                         coef_taps(int'($signed(value))), int'($signed(channel[t * 32 + k]))));
+      end
+    end
+    $display("FIGURE coefficient_error_max %0d", worst);
+  endtask
+
+  task automatic ahb_expect(bit write, logic [11:0] addr, logic [2:0] size, int response,
+                            logic [31:0] wdata = 32'h0);
+    int id;
+    ahb_request request;
+    ahb_result result;
+    request = u_ahb.word(write, addr, wdata, response);
+    request.size = size;
+    u_ahb.issue(request, id);
+    u_ahb.await(id, result);
+  endtask
+
+  task automatic run_ahb();
+    logic [31:0] wdata_now;
+    logic [31:0] rdata_now;
+    logic [31:0] command_now;
+    logic [31:0] status;
+    logic [15:0] value;
+    logic [15:0] first;
+    logic [15:0] second;
+    int id;
+    int target;
+    int tap;
+    ahb_request request;
+    ahb_result result;
+    logic [11:0] misaligned [5] = '{12'h001, 12'h002, 12'h003, 12'h005, 12'h00e};
+    logic [11:0] unmapped [10] = '{12'h010, 12'h014, 12'h01c, 12'h040, 12'h080, 12'h100, 12'h204, 12'h400, 12'h800, 12'hffc};
+    int bad_targets [4] = '{17, 18, 24, 31};
+    int full_tiles [1] = '{6};
+    start_up();
+    traffic(90, 90, 60);
+
+    // registers after reset
+    u_ahb.check_read(MB_CMD, 32'h0);
+    u_ahb.check_read(MB_RDATA, 32'h0);
+    u_ahb.check_read(MB_WDATA, 32'h0000_c3c3);
+    u_ahb.check_read(MB_STATUS, 32'h0);
+
+    // fields
+    u_ahb.write(MB_WDATA, 32'hffff_ffff);
+    u_ahb.check_read(MB_WDATA, 32'h0000_ffff);
+    u_ahb.write(MB_WDATA, 32'h1234_5678);
+    u_ahb.check_read(MB_WDATA, 32'h0000_5678);
+    u_ahb.write(MB_STATUS, 32'hffff_ffef);
+    u_ahb.check_read(MB_STATUS, 32'h0);
+
+    // write and read back to back
+    u_ahb.issue(u_ahb.word(1'b1, MB_WDATA, 32'h0000_1357, RESPONSE_OKAY), id);
+    request = u_ahb.word(1'b0, MB_WDATA, '0, RESPONSE_OKAY);
+    request.rdata_expected = 32'h0000_1357;
+    request.rdata_mask = '1;
+    u_ahb.issue(request, id);
+    u_ahb.await(id, result);
+    wdata_now = 32'h0000_1357;
+
+    // sizes and alignment
+    for (int size = 0; size < samples_count; size++) begin
+      if (size == 2) continue;
+      ahb_expect(1'b1, MB_WDATA, 3'(size), RESPONSE_ERROR, 32'h0000_abcd);
+      ahb_expect(1'b0, MB_WDATA, 3'(size), RESPONSE_ERROR);
+    end
+    u_ahb.check_read(MB_WDATA, wdata_now);
+    foreach (misaligned[i]) begin
+      ahb_expect(1'b1, misaligned[i], 3'b010, RESPONSE_ERROR, 32'h0000_2468);
+      ahb_expect(1'b0, misaligned[i], 3'b010, RESPONSE_ERROR);
+    end
+    u_ahb.check_read(MB_WDATA, wdata_now);
+
+    // unmapped addresses
+    foreach (unmapped[i]) begin
+      ahb_expect(1'b1, unmapped[i], 3'b010, RESPONSE_ERROR, 32'h0001_0000);
+      ahb_expect(1'b0, unmapped[i], 3'b010, RESPONSE_ERROR);
+    end
+    u_ahb.check_read(MB_WDATA, wdata_now);
+    u_ahb.check_read(MB_STATUS, 32'h0);
+
+    // read-only MB_RDATA and refused commands
+    ahb_expect(1'b1, MB_RDATA, 3'b010, RESPONSE_ERROR, 32'h0000_ffff);
+    u_ahb.check_read(MB_RDATA, 32'h0);
+    foreach (bad_targets[i]) begin
+      ahb_expect(1'b1, MB_CMD, 3'b010, RESPONSE_ERROR, command_word(bad_targets[i], 0, 1));
+      ahb_expect(1'b1, MB_CMD, 3'b010, RESPONSE_ERROR, command_word(bad_targets[i], 3, 0));
+    end
+    u_ahb.check_read(MB_CMD, 32'h0);
+    u_ahb.check_read(MB_STATUS, 32'h0);
+
+    // transfers that are not for the slave
+    request = u_ahb.word(1'b1, MB_WDATA, 32'h0000_0bad, RESPONSE_OKAY);
+    request.trans = 2'b00;
+    u_ahb.issue(request, id);
+    request.trans = 2'b01;
+    u_ahb.issue(request, id);
+    request.trans = 2'b10;
+    request.sel = 1'b0;
+    u_ahb.issue(request, id);
+    request.trans = 2'b11;
+    u_ahb.issue(request, id);
+    u_ahb.await(id, result);
+    u_ahb.check_read(MB_WDATA, wdata_now);
+
+    // another slave stretches its data phase while ours waits in the address phase
+    request = u_ahb.word(1'b0, MB_CMD, '0, RESPONSE_OKAY);
+    request.sel = 1'b0;
+    request.other_wait = 3;
+    u_ahb.issue(request, id);
+    u_ahb.issue(u_ahb.word(1'b1, MB_WDATA, 32'h0000_7531, RESPONSE_OKAY), id);
+    request = u_ahb.word(1'b0, MB_WDATA, '0, RESPONSE_OKAY);
+    request.rdata_expected = 32'h0000_7531;
+    request.rdata_mask = '1;
+    u_ahb.issue(request, id);
+    u_ahb.await(id, result);
+
+    // an ERROR followed at once by a good write
+    u_ahb.issue(u_ahb.word(1'b1, 12'h018, 32'h0000_1111, RESPONSE_ERROR), id);
+    u_ahb.issue(u_ahb.word(1'b1, MB_WDATA, 32'h0000_2222, RESPONSE_OKAY), id);
+    u_ahb.await(id, result);
+    u_ahb.check_read(MB_WDATA, 32'h0000_2222);
+
+    // coefficient load and readback during traffic
+    command_junk = 1;
+    foreach (full_tiles[i]) begin
+      for (int k = 0; k < taps_count; k++) config_write(full_tiles[i], k, random_coefficient(2047));
+      config_write(full_tiles[i], 0, 16'h7fff);
+      config_write(full_tiles[i], TAPS - 1, 16'h8000);
+    end
+    foreach (full_tiles[i]) read_back_tile(full_tiles[i]);
+    for (int t = 1; t < tiles_count; t += 2) begin
+      tap = $urandom_range(TAPS - 1, 0);
+      config_write(t, tap, random_coefficient(1500));
+      config_check(t, tap);
+    end
+
+    // control words, ERR_LAG and addresses outside the map
+    for (int t = 0; t < tiles_count; t++) config_write(t, CONTROL_ADDR, 16'hffe0 | 16'((t + 3) % 16) | ((t % 3 == 0) ? 16'h10 : 16'h0));
+    for (int t = 0; t < tiles_count; t++) config_check(t, CONTROL_ADDR);
+    config_write(LAG_TARGET, 0, 16'hffd5);
+    config_check(LAG_TARGET, 0);
+    config_write(2, TAPS, 16'h1234);
+    config_write(2, 30, 16'h4321);
+    config_write(LAG_TARGET, 1, 16'h001f);
+    config_write(LAG_TARGET, CONTROL_ADDR, 16'h001f);
+    config_check(2, TAPS);
+    config_check(2, 30);
+    config_check(LAG_TARGET, 1);
+    config_check(LAG_TARGET, 31);
+    config_check(LAG_TARGET, 0);
+    config_check(2, CONTROL_ADDR);
+    for (int k = 0; k < taps_count; k += 5) config_check(2, k);
+    command_junk = 0;
+
+    // MB_WDATA rewritten in the cycle after MB_CMD
+    adapt_hold++;
+    while (cycle - last_error_cycle < 8) @(negedge clk);
+    target = 5;
+    tap = 7;
+    first = 16'h3a5c;
+    second = 16'hc5a3;
+    u_model.mask_row(target / 4, 1);
+    u_model.config_write(target, tap, first);
+    u_ahb.issue(u_ahb.word(1'b1, MB_WDATA, {16'h0, first}, RESPONSE_OKAY), id);
+    u_ahb.issue(u_ahb.word(1'b1, MB_CMD, command_word(target, tap, 1), RESPONSE_OKAY), id);
+    u_ahb.issue(u_ahb.word(1'b1, MB_WDATA, {16'h0, second}, RESPONSE_OKAY), id);
+    u_ahb.await(id, result);
+    poll_idle(result.cycle, status);
+    if (status !== status_word(0, 1, 0, 0, 0)) fail($sformatf("MB_STATUS %h after the command", status));
+    u_ahb.check_read(MB_WDATA, {16'h0, second});
+    wait_clk(14);
+    u_model.mask_row(target / 4, 0);
+    config_check(target, tap);
+
+    // MB_CMD while BUSY is refused, MB_WDATA is not
+    u_ahb.issue(u_ahb.word(1'b1, MB_CMD, command_word(target, tap, 0), RESPONSE_OKAY), id);
+    u_ahb.issue(u_ahb.word(1'b1, MB_CMD, command_word(target, tap, 1), RESPONSE_ERROR), id);
+    u_ahb.issue(u_ahb.word(1'b1, MB_WDATA, 32'h0000_0f0f, RESPONSE_OKAY), id);
+    u_ahb.await(id, result);
+    poll_idle(result.cycle - 2, status);
+    if (status !== status_word(0, 1, 0, 0, 0)) fail($sformatf("MB_STATUS %h after the command", status));
+    u_ahb.check_read(MB_CMD, command_word(target, tap, 0));
+    u_ahb.check_read(MB_RDATA, {16'h0, first});
+    u_ahb.check_read(MB_WDATA, 32'h0000_0f0f);
+    adapt_hold--;
+
+    // MB_RDATA keeps the last read through a write command
+    config_write(1, 2, 16'h0246);
+    u_ahb.check_read(MB_RDATA, {16'h0, first});
+    config_read(1, 2, value);
+    u_ahb.check_read(MB_RDATA, {16'h0, value});
+  endtask
+
+  task automatic load_random_config();
+    for (int t = 0; t < tiles_count; t++) config_write(t, $urandom_range(TAPS - 1, 0), random_coefficient(1800));
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] status;
+    logic [31:0] wdata_kept;
+    logic [31:0] command_kept;
+    logic [31:0] rdata_kept;
+    logic [15:0] value;
+    start_up();
+    traffic(100, 100, 0);
+    load_random_config();
+    for (int k = 0; k < samples_count; k++) config_write(12, k, random_coefficient(1000));
+    for (int t = 0; t < tiles_count; t++) config_write(t, CONTROL_ADDR, 16'({t % 5 == 2, 4'(1 + t % 7)}));
+    config_write(LAG_TARGET, 0, 16'd13);
+    config_read(12, 5, value);
+    u_ahb.write(MB_WDATA, 32'h0000_beef);
+    wdata_kept = 32'h0000_beef;
+    command_kept = command_word(12, 5, 0);
+    rdata_kept = {16'h0, value};
+
+    traffic(100, 100, 100, 30);
+    wait_clk(300);
+
+    // core reset alone, traffic and errors going on
+    core_reset_assert();
+    wait_hclk(6);
+    read_status(status);
+    if (status !== status_word(0, 1, 0, 1, 1)) fail($sformatf("MB_STATUS %h in a core reset", status));
+    ahb_expect(1'b1, MB_CMD, 3'b010, RESPONSE_ERROR, command_word(3, 3, 1));
+    u_ahb.check_read(MB_CMD, command_kept);
+    u_ahb.check_read(MB_WDATA, wdata_kept);
+    u_ahb.check_read(MB_RDATA, rdata_kept);
+    wait_clk(60);
+    force_valid++;
+    core_reset_release();
+    wait_clk(30);
+    force_valid--;
+    expect_core_reset = 1;
+    wait_core_ready();
+    u_ahb.check_read(MB_STATUS, status_word(0, 1, 0, 0, 1));
+    u_ahb.check_read(MB_CMD, command_kept);
+    u_ahb.check_read(MB_WDATA, wdata_kept);
+    u_ahb.check_read(MB_RDATA, rdata_kept);
+    clear_core_reset();
+
+    // reset values, read with updates stopped
+    wait_clk(200);
+    traffic(100, 100, 0);
+    wait_clk(10);
+    for (int t = 0; t < tiles_count; t++) config_check(t, CONTROL_ADDR);
+    config_check(LAG_TARGET, 0);
+    for (int k = 0; k < samples_count; k++) config_check(12, k);
+    for (int t = 0; t < tiles_count; t += 4) config_check(t, $urandom_range(TAPS - 1, 0));
+
+    // a second reset with the errors biased the other way and ERR_LAG at its largest
+    config_write(LAG_TARGET, 0, 16'd31);
+    traffic(100, 100, 100, 80);
+    wait_clk(100);
+    core_reset_pulse(20);
+    expect_core_reset = 1;
+    wait_clk(150);
+    wait_core_ready();
+    clear_core_reset();
+    traffic(100, 100, 0);
+    wait_clk(10);
+    for (int k = 0; k < 4; k++) config_check(0, k);
+    config_check(0, CONTROL_ADDR);
+    config_check(LAG_TARGET, 0);
+  endtask
+
+  task automatic run_fabric_reset();
+    logic [31:0] status;
+    logic [15:0] value;
+    logic [15:0] previous;
+    int id;
+    ahb_result result;
+    start_up();
+    traffic(100, 100, 0);
+    load_random_config();
+    for (int t = 0; t < tiles_count; t++) config_write(t, CONTROL_ADDR, 16'(3 + t % 4));
+    config_write(LAG_TARGET, 0, 16'd9);
+    config_check(7, 3);
+    u_ahb.write(MB_WDATA, 32'h0000_d00d);
+    traffic(100, 100, 100);
+    wait_clk(200);
+
+    // fabric reset alone, with a transfer presented while it is low
+    u_ahb.drain();
+    u_ahb.reset_request = 1;
+    wait_hclk(2);
+    u_ahb.issue(u_ahb.word(1'b1, MB_WDATA, 32'h0000_7777, RESPONSE_OKAY), id);
+    u_ahb.issue(u_ahb.word(1'b1, MB_CMD, command_word(4, 4, 1), RESPONSE_OKAY), id);
+    u_ahb.await(id, result);
+    wait_hclk(2);
+    release_fabric(32'h0000_6116);
+    poll_idle(u_ahb.cycle_count, status);
+    if (status !== 32'h0) fail($sformatf("MB_STATUS %h after a fabric reset", status));
+    u_ahb.check_read(MB_CMD, 32'h0);
+    u_ahb.check_read(MB_RDATA, 32'h0);
+    u_ahb.check_read(MB_WDATA, 32'h0000_6116);
+    wait_clk(100);
+    for (int t = 0; t < tiles_count; t += 5) config_check(t, CONTROL_ADDR);
+    config_check(LAG_TARGET, 0);
+    config_check(7, 3);
+    for (int t = 1; t < tiles_count; t += 3) config_check(t, $urandom_range(TAPS - 1, 0));
+
+    // a command in flight at a fabric reset may be executed or not
+    adapt_hold++;
+    while (cycle - last_error_cycle < 8) @(negedge clk);
+    previous = 16'(u_model.coef[9][4]);
+    u_model.mask_row(2, 1);
+    u_ahb.issue(u_ahb.word(1'b1, MB_WDATA, 32'h0000_4c4c, RESPONSE_OKAY), id);
+    u_ahb.issue(u_ahb.word(1'b1, MB_CMD, command_word(9, 4, 1), RESPONSE_OKAY), id);
+    u_ahb.await(id, result);
+    u_ahb.reset_request = 1;
+    wait_hclk(3);
+    release_fabric(32'h0000_0001);
+    poll_idle(u_ahb.cycle_count, status);
+    if (status !== 32'h0) fail($sformatf("MB_STATUS %h after a fabric reset with a command in flight", status));
+    u_ahb.write(MB_CMD, command_word(9, 4, 0));
+    poll_idle(u_ahb.cycle_count, status);
+    u_ahb.read(MB_RDATA, status);
+    value = status[15:0];
+    if (value !== previous && value !== 16'h4c4c)
+      fail($sformatf("coefficient reads %h after a fabric reset, neither %h nor 4c4c", value, previous));
+    u_model.config_write(9, 4, value);
+    wait_clk(14);
+    u_model.mask_row(2, 0);
+    adapt_hold--;
+    wait_clk(200);
+    config_check(9, 4);
+  endtask
+
+  int race_done = 0;
+  int race_aborted = 0;
+
+  task automatic race_case(int delay, int width, bit pending);
+    logic [31:0] status;
+    logic [15:0] value;
+    int target;
+    int tap;
+    int id;
+    ahb_result result;
+    target = $urandom_range(TILES - 1, 0);
+    tap = $urandom_range(TAPS - 1, 0);
+    value = random_coefficient(2000) | 16'h0100;
+    if (pending) begin
+      u_model.mask_row(target / 4, 1);
+      u_model.config_write(target, tap, value);
+      u_ahb.issue(u_ahb.word(1'b1, MB_WDATA, {16'h0, value}, RESPONSE_OKAY), id);
+      u_ahb.issue(u_ahb.word(1'b1, MB_CMD, command_word(target, tap, 1), RESPONSE_OKAY), id);
+      u_ahb.await(id, result);
+    end
+    wait_clk(delay);
+    core_reset_pulse(width);
+    if (pending) begin
+      poll_idle(result.cycle, status, 60 + width);
+      if (status[STATUS_DONE] == status[STATUS_ABORTED])
+        fail($sformatf("MB_STATUS %h after a reset %0d cycles wide, %0d after the command", status, width, delay));
+      if (status[STATUS_ABORTED] && !status[STATUS_CORE_RESET])
+        fail($sformatf("MB_STATUS %h: ABORTED without CORE_RESET", status));
+      if (status[STATUS_ABORTED]) race_aborted++;
+      else race_done++;
+    end
+    wait_clk(10);
+    settle_core_reset();
+    if (pending) begin
+      wait_clk(14);
+      u_model.mask_row(target / 4, 0);
+    end
+    config_check(target, tap);
+  endtask
+
+  task automatic run_reset_race();
+    logic [31:0] status;
+    int delays [12] = '{0, 1, 2, 3, 4, 5, 7, 9, 12, 16, 24, 40};
+    int widths [12] = '{1, 2, 3, 1, 5, 2, 8, 3, 13, 1, 40, 2};
+    start_up(1);
+
+    // clk stopped, rst_n low and AHB active
+    wait_hclk(4);
+    read_status(status);
+    if (status[4:1] !== 4'b1100) fail($sformatf("MB_STATUS %h with clk stopped in reset", status));
+    ahb_expect(1'b1, MB_CMD, 3'b010, RESPONSE_ERROR, command_word(1, 1, 1));
+    ahb_expect(1'b1, MB_CMD, 3'b010, RESPONSE_ERROR, command_word(16, 0, 0));
+    u_ahb.check_read(MB_CMD, 32'h0);
+    u_ahb.write(MB_WDATA, 32'h0000_9999);
+    u_ahb.check_read(MB_WDATA, 32'h0000_9999);
+    clk_run = 1;
+    wait_clk(12);
+    core_reset_release();
+    wait_core_ready();
+    u_ahb.check_read(MB_STATUS, status_word(0, 0, 0, 0, 1));
+    clear_core_reset();
+
+    // pulses of several widths and phases against a pending command
+    traffic(100, 100, 0);
+    foreach (delays[i]) race_case(delays[i], widths[i], 1);
+    race_case(3, 1, 0);
+    race_case(5, 2, 0);
+    $display("FIGURE race_done %0d", race_done);
+    $display("FIGURE race_aborted %0d", race_aborted);
+
+    // clk stopped again with rst_n low
+    wait_clk(5);
+    core_reset_assert();
+    wait_clk(2);
+    clk_run = 0;
+    wait_hclk(5);
+    read_status(status);
+    if (status[STATUS_NOT_READY] !== 1'b1 || status[STATUS_CORE_RESET] !== 1'b1)
+      fail($sformatf("MB_STATUS %h with clk stopped in reset", status));
+    ahb_expect(1'b1, MB_CMD, 3'b010, RESPONSE_ERROR, command_word(2, 2, 1));
+    wait_hclk(10);
+    clk_run = 1;
+    wait_clk(12);
+    core_reset_release();
+    wait_core_ready();
+    clear_core_reset();
+    config_write(6, 6, 16'h1230);
+    config_check(6, 6);
+    wait_clk(50);
+  endtask
+
+  function automatic bit same_coefficients(int snapshot [TILES][TAPS]);
+    for (int t = 0; t < tiles_count; t++)
+      for (int k = 0; k < taps_count; k++)
+        if (u_model.coef[t][k] != snapshot[t][k]) return 0;
+    return 1;
+  endfunction
+
+  task automatic run_tx_quiet();
+    int snapshot [TILES][TAPS];
+    start_up();
+    traffic(100, 100, 0);
+    load_random_config();
+    set_all_steps(8);
+    traffic(100, 100, 100, 90);
+    wait_clk(300);
+
+    // our transmitter quiet while the error stays biased
+    traffic(0, 100, 100, 90);
+    wait_clk(80);
+    snapshot = u_model.coef;
+    wait_clk(1500);
+    if (!same_coefficients(snapshot)) fail("model coefficients moved with tx_valid low");
+    traffic(0, 100, 0);
+    wait_clk(10);
+    read_back_tile(0);
+    for (int k = 0; k < taps_count; k += 3) config_check(6, k);
+    for (int t = 1; t < tiles_count; t += 2) config_check(t, $urandom_range(TAPS - 1, 0));
+
+    traffic(100, 100, 100, 90);
+    wait_clk(200);
+    if (same_coefficients(snapshot)) fail("model coefficients did not move with tx_valid high");
+    traffic(100, 100, 0);
+    wait_clk(10);
+    for (int k = 0; k < taps_count; k += 4) config_check(3, k);
+  endtask
+
+  task automatic run_gaps();
+    start_up();
+    traffic(100, 100, 0);
+    load_random_config();
+    for (int t = 0; t < tiles_count; t += 3) config_write(t, CONTROL_ADDR, 16'd6);
+
+    // random gaps with continuous transmission
+    traffic(100, 50, 100);
+    wait_clk(600);
+
+    // a burst of 100 valid samples, then a gap
+    for (int i = 0; i < 4; i++) begin
+      traffic(100, 100, 100);
+      wait_clk(100);
+      traffic(100, 0, 100);
+      wait_clk(20 + 10 * i);
+    end
+
+    // single-cycle gaps
+    for (int i = 0; i < 60; i++) begin
+      traffic(100, 100, 100);
+      wait_clk(1 + i % 7);
+      traffic(100, 0, 100);
+      wait_clk(1);
+    end
+
+    // gaps on both streams
+    traffic(70, 80, 100);
+    wait_clk(600);
+    traffic(100, 100, 0);
+    wait_clk(10);
+    read_back_tile(4);
+    for (int t = 1; t < tiles_count; t += 2) config_check(t, $urandom_range(TAPS - 1, 0));
+  endtask
+
+  task automatic run_saturation();
+    start_up();
+
+    // every coefficient to the negative rail in one update
+    traffic(100, 100, 0);
+    set_all_steps(15);
+    tx_pattern = PATTERN_NEGATIVE;
+    force_valid++;
+    traffic(100, 100, 100, 0);
+    wait_clk(40);
+    traffic(100, 100, 0);
+    force_valid--;
+    wait_clk(10);
+    config_check(0, 0);
+    config_check(15, TAPS - 1);
+
+    // both output rails with the largest partial sums
+    tx_pattern = PATTERN_EXTREME;
+    wait_clk(400);
+
+    // positive rail, then bouncing between the rails
+    tx_pattern = PATTERN_NEGATIVE;
+    traffic(100, 100, 100, 100);
+    wait_clk(30);
+    traffic(100, 100, 0);
+    wait_clk(10);
+    config_check(5, 3);
+    tx_pattern = PATTERN_RANDOM;
+    traffic(100, 100, 100);
+    wait_clk(200);
+
+    // sat16 near the rails with smaller steps
+    traffic(100, 100, 0);
+    for (int t = 0; t < tiles_count; t++) config_write(t, CONTROL_ADDR, 16'(11 + t % 4));
+    config_write(1, 1, 16'h7ff0);
+    config_write(2, 2, 16'h8010);
+    traffic(100, 100, 100);
+    wait_clk(200);
+    traffic(100, 100, 0);
+    wait_clk(10);
+    config_check(1, 1);
+    config_check(2, 2);
+
+    // ties: a lone coefficient of 8, 4, 12 or -8 in bits 15:4
+    core_reset_pulse(4);
+    wait_clk(10);
+    settle_core_reset();
+    config_write(0, 0, 16'h0080);
+    config_write(5, 3, 16'h0040);
+    config_write(10, 7, 16'h00c0);
+    config_write(15, TAPS - 1, 16'hff80);
+    traffic(100, 100, 0);
+    wait_clk(300);
+    traffic(80, 90, 0);
+    wait_clk(300);
+  endtask
+
+  task automatic run_freeze();
+    int snapshot [TILES][TAPS];
+    int lags [4] = '{1, 18, 13, 0};
+    start_up();
+    traffic(100, 100, 0);
+    load_random_config();
+    for (int t = 0; t < tiles_count; t++) config_write(t, CONTROL_ADDR, 16'({t % 2 == 0, 4'((t * 5) % 16)}));
+    config_write(LAG_TARGET, 0, 16'd31);
+    snapshot = u_model.coef;
+    traffic(100, 100, 100);
+    wait_clk(400);
+    for (int t = 0; t < tiles_count; t += 2)
+      for (int k = 0; k < taps_count; k++)
+        if (u_model.coef[t][k] != snapshot[t][k]) fail($sformatf("model: frozen tile %0d moved", t));
+    traffic(100, 100, 0);
+    wait_clk(10);
+    for (int t = 0; t < tiles_count; t++) config_check(t, CONTROL_ADDR);
+    for (int t = 0; t < tiles_count; t += 2) config_check(t, $urandom_range(TAPS - 1, 0));
+    for (int k = 0; k < taps_count; k += 3) config_check(7, k);
+
+    // the other half frozen, other steps and lags
+    for (int t = 0; t < tiles_count; t++) config_write(t, CONTROL_ADDR, 16'({t % 2 == 1, 4'((t * 3 + 1) % 16)}));
+    foreach (lags[i]) begin
+      config_write(LAG_TARGET, 0, 16'(lags[i]));
+      traffic(100, 100, 100);
+      wait_clk(150);
+      traffic(100, 100, 0);
+      wait_clk(10);
+      config_check($urandom_range(TILES - 1, 0), $urandom_range(TAPS - 1, 0));
+    end
+    for (int t = 1; t < tiles_count; t += 2) config_check(t, $urandom_range(TAPS - 1, 0));
+    for (int k = 1; k < taps_count; k += 3) config_check(8, k);
+  endtask
+
+  // each run in a process of its own, which keeps every compiled body small
+  bit run_known;
+
+  function automatic bit chosen(string name);
+    string test = "workload";
+    void'($value$plusargs("test=%s", test));
+    return test == name;
+  endfunction
+
+  initial begin
+    $timeformat(-9, 1, " ns", 12);
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    check_arithmetic();
+    run_known = test_name inside {"workload", "latency", "converge", "ahb", "core_reset", "fabric_reset",
+                                  "reset_race", "tx_quiet", "gaps", "saturation", "freeze"};
+    if (!run_known) begin
+      fail($sformatf("unknown test %s", test_name));
+      $finish;
+    end
+  end
+
+  initial if (chosen("workload")) begin run_workload(); finish_run(); end
+  initial if (chosen("latency")) begin run_latency(); finish_run(); end
+  initial if (chosen("converge")) begin run_converge(); finish_run(); end
+  initial if (chosen("ahb")) begin run_ahb(); finish_run(); end
+  initial if (chosen("core_reset")) begin run_core_reset(); finish_run(); end
+  initial if (chosen("fabric_reset")) begin run_fabric_reset(); finish_run(); end
+  initial if (chosen("reset_race")) begin run_reset_race(); finish_run(); end
+  initial if (chosen("tx_quiet")) begin run_tx_quiet(); finish_run(); end
+  initial if (chosen("gaps")) begin run_gaps(); finish_run(); end
+  initial if (chosen("saturation")) begin run_saturation(); finish_run(); end
+  initial if (chosen("freeze")) begin run_freeze(); finish_run(); end
+
+endmodule
