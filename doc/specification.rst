@@ -101,14 +101,22 @@ Taps and adder trees
 ~~~~~~~~~~~~~~~~~~~~
 
 Each tap forms the products of its coefficient with the two symbols that it
-reads in the cycle. The code is recoded into two radix-4 Booth digits, so a
-product is three rows: 2 x d0 x c, 8 x d1 x c and c, all zero for an invalid
-slot. Each phase therefore sums 3 x TAPS rows (72 at 24 taps) in an exact
-carry-save tree of 3:2 compressors, split over two stages, and one
-carry-propagate adder forms the 21-bit partial sum. The recoding is done
-next to the tap rather than in the delay line, so a delay-line bit drives
-only a few recoder inputs, and each recoded select drives the 13 selectors
-of one row, under the limit of 24 loads.
+reads in the cycle. The odd level L = 2s+1 is recoded directly into three
+radix-4 Booth digits, d0 = 1 - 2 s0, d1 = s1 + s0 - 2 s2 and d2 = s2 - s3
+(bits of the code *s*), so a product c x L is three rows, d0 x c,
+4 x d1 x c and 16 x d2 x c, all zero for an invalid slot. Each phase
+therefore sums 3 x TAPS rows (84 at 28 taps), plus the constant that
+replaces the rows' sign extension, in an exact carry-save tree of 3:2
+compressors on whole rows. The tree is registered after the first level at
+which no column holds more than 13 bits (stage 4) and again at two rows
+(stage 5), and one carry-propagate adder forms the 21-bit partial sum
+(stage 6). Only bits that can be non-zero are stored.
+
+One recoder per delay-line slot serves both taps that read the slot, so a
+delay-line bit drives at most 11 loads. The recoder outputs, the row
+magnitudes and the update terms of the coefficients are kept as nets of
+their own in synthesis, because merging them into the row gates put up to
+36 loads on a delay-line register.
 
 Coefficient bank
 ~~~~~~~~~~~~~~~~

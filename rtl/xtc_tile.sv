@@ -41,13 +41,17 @@ module xtc_tile (
 
   logic [SLOTS-1:0] symbol_valid;
   logic [3:0]       symbol_code [SLOTS];
-  logic [SLOTS-1:0] first_positive;
-  logic [SLOTS-1:0] first_negative;
-  logic [SLOTS-1:0] second_one;
-  logic [SLOTS-1:0] second_two;
-  logic [SLOTS-1:0] second_negative;
-  logic [SLOTS-1:0] third_one;
-  logic [SLOTS-1:0] third_negative;
+
+  // The digit selects are kept as nets, so that each slot has one recoder
+  // shared by its two taps. Folded into the row gates, they loaded a
+  // delay-line bit with up to 36 pins.
+  (* keep *) logic [SLOTS-1:0] first_positive;
+  (* keep *) logic [SLOTS-1:0] first_negative;
+  (* keep *) logic [SLOTS-1:0] second_one;
+  (* keep *) logic [SLOTS-1:0] second_two;
+  (* keep *) logic [SLOTS-1:0] second_negative;
+  (* keep *) logic [SLOTS-1:0] third_one;
+  (* keep *) logic [SLOTS-1:0] third_negative;
 
   logic [SLOTS-1:0] sign_valid;
   logic [SLOTS-1:0] sign_negative;

@@ -13,8 +13,6 @@ module xtc_tile_coefficient (
   output logic [15:0] coefficient
 );
 
-  logic [15:0] above;
-  logic [15:0] toward;
   logic [15:0] pass;
   logic [15:0] carry;
   logic        saturate;
@@ -22,6 +20,11 @@ module xtc_tile_coefficient (
   logic [15:0] stepped;
   logic        load;
   logic        gated_clk;
+
+  // Kept as nets, so that the prefix AND does not take the step mask and the
+  // coefficient into every carry term, which loaded those flops past 24 pins.
+  (* keep *) logic [15:0] above;
+  (* keep *) logic [15:0] toward;
 
   // The step 2^p (p = STEP, or STEP + 1 for a double step) is added or taken
   // off as an increment or decrement of bits p and up, so the carry is a

@@ -10,59 +10,189 @@ module xtc_tile_compress #(
   output logic [WIDTH-1:0] rows_out [2]
 );
 
-  localparam int NONE = -1;
+  localparam int MOST = ROWS_IN + 1;
 
-  // Bits are counted per column. A level puts every three bits of a column
-  // into a full adder and two left over into a half adder. The carry out of
-  // the top column is dropped, which is exact because the sum fits. The
-  // offset joins after the first register, so no flop holds a constant.
-  function automatic logic [WIDTH*8-1:0] heights_after(int levels, int offset_level);
-    int height [WIDTH];
-    int next   [WIDTH];
-    logic [WIDTH*8-1:0] packed_heights;
-    for (int j = 0; j < WIDTH; j++) begin
-      height[j] = 0;
-      for (int r = 0; r < ROWS_IN; r++) begin
-        height[j] += int'(LIVE_IN[r*WIDTH+j]);
-      end
+  typedef logic [MOST-1:0][WIDTH-1:0] masks_t;
+  typedef logic [MOST-1:0][31:0]      groups_t;
+
+  // A bit in live can vary with the inputs, a bit in ones is a constant 1,
+  // and every other bit is 0.
+  typedef struct packed {
+    int     count;
+    masks_t live;
+    masks_t ones;
+  } tree_t;
+
+  // row masks
+  function automatic tree_t input_rows();
+    tree_t rows;
+    rows       = '0;
+    rows.count = ROWS_IN;
+    for (int r = 0; r < ROWS_IN; r++) begin
+      rows.live[r] = LIVE_IN[r*WIDTH +: WIDTH];
     end
-    for (int level = 1; level <= levels; level++) begin
-      for (int j = 0; j < WIDTH; j++) begin
-        if (level - 1 == offset_level) begin
-          height[j] += int'(OFFSET[j]);
-        end
-      end
-      for (int j = 0; j < WIDTH; j++) begin
-        next[j] = height[j] / 3 + ((height[j] % 3 == 0) ? 0 : 1);
-        if (j > 0) begin
-          next[j] += height[j-1] / 3 + ((height[j-1] % 3 == 2) ? 1 : 0);
-        end
-      end
-      height = next;
-    end
-    for (int j = 0; j < WIDTH; j++) begin
-      packed_heights[8*j +: 8] = 8'(height[j]);
-    end
-    return packed_heights;
+    return rows;
   endfunction
 
-  function automatic int tallest(int levels, int offset_level);
-    logic [WIDTH*8-1:0] heights;
+  // sum and carry of each triple, then the rows left over
+  function automatic tree_t compressed(tree_t rows);
+    tree_t            result;
+    int               triples;
+    logic [WIDTH-1:0] zero_a;
+    logic [WIDTH-1:0] zero_b;
+    logic [WIDTH-1:0] zero_c;
+    logic [WIDTH-1:0] one_a;
+    logic [WIDTH-1:0] one_b;
+    logic [WIDTH-1:0] one_c;
+    logic [WIDTH-1:0] carry_zero;
+    logic [WIDTH-1:0] carry_one;
+
+    result       = '0;
+    triples      = rows.count / 3;
+    result.count = rows.count - triples;
+
+    for (int t = 0; t < triples; t++) begin
+      one_a  = rows.ones[3*t];
+      one_b  = rows.ones[3*t+1];
+      one_c  = rows.ones[3*t+2];
+      zero_a = ~rows.live[3*t] & ~one_a;
+      zero_b = ~rows.live[3*t+1] & ~one_b;
+      zero_c = ~rows.live[3*t+2] & ~one_c;
+
+      result.live[2*t] = rows.live[3*t] | rows.live[3*t+1] | rows.live[3*t+2];
+      result.ones[2*t] = ~result.live[2*t] & (one_a ^ one_b ^ one_c);
+
+      carry_one          = (one_a & one_b) | (one_a & one_c) | (one_b & one_c);
+      carry_zero         = (zero_a & zero_b) | (zero_a & zero_c) | (zero_b & zero_c);
+      result.live[2*t+1] = (~carry_one & ~carry_zero) << 1;
+      result.ones[2*t+1] = carry_one << 1;
+    end
+
+    for (int r = 3 * triples; r < rows.count; r++) begin
+      result.live[r-triples] = rows.live[r];
+      result.ones[r-triples] = rows.ones[r];
+    end
+    return result;
+  endfunction
+
+  function automatic tree_t joined(tree_t rows);
+    tree_t result;
+    result                   = rows;
+    result.ones[rows.count]  = OFFSET;
+    result.count             = rows.count + 1;
+    return result;
+  endfunction
+
+  // First fit: a row joins the first group whose bits it does not overlap.
+  // Group numbers count from 1, and 0 drops a row that is always zero.
+  function automatic groups_t grouping(tree_t rows);
+    groups_t          group;
+    logic [WIDTH-1:0] taken [MOST];
+    logic [WIDTH-1:0] used;
+    int               groups;
+    bit               placed;
+    int               key [MOST];
+    int               rank [MOST];
+    int               lowest;
+
+    group  = '0;
+    groups = 0;
+    for (int r = 0; r < rows.count; r++) begin
+      used   = rows.live[r] | rows.ones[r];
+      placed = (used == '0);
+      for (int g = 0; g < groups && !placed; g++) begin
+        if ((taken[g] & used) == '0) begin
+          taken[g] |= used;
+          group[r]  = g + 1;
+          placed    = 1'b1;
+        end
+      end
+      if (!placed) begin
+        taken[groups] = used;
+        groups++;
+        group[r] = groups;
+      end
+    end
+
+    // Rows go in order of their top bit, and of their lowest bit downwards
+    // where the tops are equal, so that a triple holds rows of about the same
+    // span. Note that the reverse order of lowest bits leaves one stage 4 bit
+    // that the tile holds constant.
+    for (int g = 0; g < groups; g++) begin
+      key[g] = 0;
+      for (int j = 0; j < WIDTH; j++) begin
+        if (taken[g][j]) begin
+          key[g] = j * (WIDTH + 1);
+        end
+      end
+      for (int j = WIDTH - 1; j >= 0; j--) begin
+        if (taken[g][j]) begin
+          lowest = j;
+        end
+      end
+      key[g] += WIDTH - lowest;
+    end
+    for (int g = 0; g < groups; g++) begin
+      rank[g] = 0;
+      for (int h = 0; h < groups; h++) begin
+        if (key[h] < key[g] || (key[h] == key[g] && h < g)) begin
+          rank[g]++;
+        end
+      end
+    end
+    for (int r = 0; r < rows.count; r++) begin
+      if (group[r] != 0) begin
+        group[r] = rank[group[r]-1] + 1;
+      end
+    end
+    return group;
+  endfunction
+
+  function automatic tree_t merged(tree_t rows, groups_t group);
+    tree_t result;
+    result = '0;
+    for (int r = 0; r < rows.count; r++) begin
+      if (group[r] != 0) begin
+        result.live[group[r]-1] |= rows.live[r];
+        result.ones[group[r]-1] |= rows.ones[r];
+        if (group[r] > result.count) begin
+          result.count = group[r];
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic tree_t grouped(tree_t rows);
+    return merged(rows, grouping(rows));
+  endfunction
+
+  function automatic int tallest(tree_t rows);
     int most;
-    heights = heights_after(levels, offset_level);
-    most    = 0;
+    int height;
+    most = 0;
     for (int j = 0; j < WIDTH; j++) begin
-      if (int'(heights[8*j +: 8]) > most) begin
-        most = int'(heights[8*j +: 8]);
+      height = 0;
+      for (int r = 0; r < rows.count; r++) begin
+        if (rows.live[r][j] || rows.ones[r][j]) begin
+          height++;
+        end
+      end
+      if (height > most) begin
+        most = height;
       end
     end
     return most;
   endfunction
 
+  // level that the stage 4 register follows
   function automatic int first_level();
-    int level;
+    tree_t rows;
+    int    level;
+    rows  = grouped(input_rows());
     level = 0;
-    while (tallest(level, NONE) > FIRST_HEIGHT) begin
+    while (tallest(rows) > FIRST_HEIGHT) begin
+      rows = grouped(compressed(rows));
       level++;
     end
     return level;
@@ -70,10 +200,52 @@ module xtc_tile_compress #(
 
   localparam int FIRST_LEVEL = first_level();
 
+  // Each level takes away a third of the rows, so this bounds the levels of
+  // both register stages.
+  function automatic int most_levels();
+    int count;
+    int levels;
+    count  = ROWS_IN + 1;
+    levels = 0;
+    while (count > 2) begin
+      count -= count / 3;
+      levels++;
+    end
+    return 2 * levels + 2;
+  endfunction
+
+  localparam int MOST_LEVELS = most_levels();
+
+  typedef tree_t [MOST_LEVELS-1:0] plan_t;
+
+  // Candidate rows of every level, with a count of -1 past the last level.
+  // The offset joins as a constant row after the stage 4 register, so that
+  // no stage 4 flop holds a constant.
+  function automatic plan_t planned();
+    plan_t plan;
+    tree_t rows;
+    int    level;
+    for (int l = 0; l < MOST_LEVELS; l++) begin
+      plan[l]       = '0;
+      plan[l].count = -1;
+    end
+    plan[0] = input_rows();
+    rows    = grouped(plan[0]);
+    level   = 0;
+    while (level <= FIRST_LEVEL || rows.count > 2) begin
+      level++;
+      plan[level] = (level == FIRST_LEVEL + 1) ? joined(rows) : compressed(rows);
+      rows        = grouped(plan[level]);
+    end
+    return plan;
+  endfunction
+
+  localparam plan_t PLAN = planned();
+
   function automatic int last_level();
     int level;
-    level = FIRST_LEVEL + 1;
-    while (tallest(level, FIRST_LEVEL) > 2) begin
+    level = 0;
+    while (level + 1 < MOST_LEVELS && PLAN[level+1].count >= 0) begin
       level++;
     end
     return level;
@@ -81,121 +253,171 @@ module xtc_tile_compress #(
 
   localparam int LAST_LEVEL = last_level();
 
-  function automatic int height(int level, int column);
-    logic [WIDTH*8-1:0] heights;
-    heights = heights_after(level, FIRST_LEVEL);
-    return int'(heights[8*column +: 8]);
+  function automatic int live_bits(tree_t rows, int count);
+    int bits;
+    bits = 0;
+    for (int r = 0; r < count; r++) begin
+      for (int j = 0; j < WIDTH; j++) begin
+        bits += int'(rows.live[r][j]);
+      end
+    end
+    return bits;
   endfunction
 
-  // bits that a level reduces, with the offset after the first register
-  function automatic int input_height(int level, int column);
-    return height(level - 1, column) + ((level - 1 == FIRST_LEVEL) ? int'(OFFSET[column]) : 0);
+  // runs of equal bits in a mask, counted from bit 0
+  function automatic int runs(logic [WIDTH-1:0] mask);
+    int count;
+    count = 1;
+    for (int j = 1; j < WIDTH; j++) begin
+      count += int'(mask[j] != mask[j-1]);
+    end
+    return count;
   endfunction
 
-  // row that gives bit i of a column of the input
-  function automatic int row_of(int column, int i);
+  function automatic int run_low(logic [WIDTH-1:0] mask, int run);
     int count;
     count = 0;
-    for (int r = 0; r < ROWS_IN; r++) begin
-      if (LIVE_IN[r*WIDTH+column]) begin
-        if (count == i) begin
-          return r;
-        end
+    for (int j = 1; j < WIDTH; j++) begin
+      if (mask[j] != mask[j-1]) begin
         count++;
+        if (count == run) begin
+          return j;
+        end
       end
     end
     return 0;
   endfunction
 
+  function automatic int run_length(logic [WIDTH-1:0] mask, int run);
+    int low;
+    low = run_low(mask, run);
+    for (int j = low + 1; j < WIDTH; j++) begin
+      if (mask[j] != mask[low]) begin
+        return j - low;
+      end
+    end
+    return WIDTH - low;
+  endfunction
+
+  function automatic int bits_below(logic [WIDTH-1:0] mask, int low);
+    int bits;
+    bits = 0;
+    for (int j = 0; j < low; j++) begin
+      bits += int'(mask[j]);
+    end
+    return bits;
+  endfunction
+
+  localparam tree_t STAGE4_TREE  = grouped(PLAN[FIRST_LEVEL]);
+  localparam int    STAGE4_COUNT = (STAGE4_TREE.count > 0) ? STAGE4_TREE.count : 1;
+  localparam int    STAGE4_BITS  = live_bits(STAGE4_TREE, STAGE4_TREE.count);
+  localparam tree_t STAGE5_TREE  = grouped(PLAN[LAST_LEVEL]);
+  localparam int    STAGE5_BITS  = live_bits(STAGE5_TREE, STAGE5_TREE.count);
+
+  logic [STAGE4_BITS-1:0] stage4_next;
+  logic [STAGE4_BITS-1:0] stage4_bits;
+  logic [WIDTH-1:0]       stage4_rows [STAGE4_COUNT];
+  logic [STAGE5_BITS-1:0] stage5_next;
+  logic [STAGE5_BITS-1:0] stage5_bits;
+
+  // reduction levels
   for (genvar level = 0; level <= LAST_LEVEL; level++) begin : stage
-    for (genvar j = 0; j < WIDTH; j++) begin : column
-      localparam int HEIGHT = height(level, j);
+    localparam tree_t   CANDIDATES = PLAN[level];
+    localparam groups_t GROUP      = grouping(CANDIDATES);
+    localparam tree_t   TREE       = merged(CANDIDATES, GROUP);
+    localparam int      INPUTS     = (CANDIDATES.count > 0) ? CANDIDATES.count : 1;
+    localparam int      COUNT      = (TREE.count > 0) ? TREE.count : 1;
 
-      logic [HEIGHT:0] bits;
+    logic [WIDTH-1:0] candidate [INPUTS];
+    logic [WIDTH-1:0] rows      [COUNT];
 
-      assign bits[HEIGHT] = 1'b0;
+    if (level == 0) begin : load
+      for (genvar r = 0; r < ROWS_IN; r++) begin : row
+        assign candidate[r] = rows_in[r] & LIVE_IN[r*WIDTH +: WIDTH];
+      end
+    end else if (level == FIRST_LEVEL + 1) begin : join_offset
+      for (genvar r = 0; r < CANDIDATES.count - 1; r++) begin : row
+        assign candidate[r] = stage4_rows[r];
+      end
+      assign candidate[CANDIDATES.count-1] = OFFSET;
+    end else begin : reduce
+      localparam int ABOVE   = grouped(PLAN[level-1]).count;
+      localparam int TRIPLES = ABOVE / 3;
 
-      if (level == 0) begin : load
-        for (genvar i = 0; i < HEIGHT; i++) begin : position
-          assign bits[i] = rows_in[row_of(j, i)][j];
+      logic [WIDTH-1:0] above [(ABOVE > 0) ? ABOVE : 1];
+
+      assign above = stage[level-1].rows;
+
+      always_comb begin
+        for (int t = 0; t < TRIPLES; t++) begin
+          candidate[2*t]   = above[3*t] ^ above[3*t+1] ^ above[3*t+2];
+          candidate[2*t+1] = ((above[3*t] & above[3*t+1]) | (above[3*t] & above[3*t+2]) | (above[3*t+1] & above[3*t+2])) << 1;
         end
-      end else begin : reduce
-        localparam int PREVIOUS = height(level - 1, j);
-        localparam int INPUTS   = input_height(level, j);
-        localparam int TRIPLES  = INPUTS / 3;
-        localparam int HALVES   = (INPUTS % 3 == 2) ? 1 : 0;
-        localparam int SUMS     = TRIPLES + HALVES;
-        localparam int LOWER    = (j > 0) ? input_height(level, j - 1) : 0;
-        localparam int CARRIES  = LOWER / 3 + ((LOWER % 3 == 2) ? 1 : 0);
-
-        logic [INPUTS:0] reduced;
-        logic [SUMS:0]   carry;
-        logic [HEIGHT:0] combined;
-
-        for (genvar i = 0; i < PREVIOUS; i++) begin : earlier
-          assign reduced[i] = stage[level-1].column[j].bits[i];
+        for (int r = 3 * TRIPLES; r < ABOVE; r++) begin
+          candidate[r-TRIPLES] = above[r];
         end
+      end
+    end
 
-        if (INPUTS > PREVIOUS) begin : offset
-          assign reduced[PREVIOUS] = 1'b1;
-        end
-
-        assign reduced[INPUTS]  = 1'b0;
-        assign carry[SUMS]      = 1'b0;
-        assign combined[HEIGHT] = 1'b0;
-
-        for (genvar t = 0; t < TRIPLES; t++) begin : triple
-          logic a;
-          logic b;
-          logic c;
-
-          assign a = reduced[3*t];
-          assign b = reduced[3*t+1];
-          assign c = reduced[3*t+2];
-
-          assign combined[t] = a ^ b ^ c;
-          assign carry[t]    = (a & b) | (a & c) | (b & c);
-        end
-
-        if (HALVES == 1) begin : half
-          assign combined[TRIPLES] = reduced[3*TRIPLES] ^ reduced[3*TRIPLES+1];
-          assign carry[TRIPLES]    = reduced[3*TRIPLES] & reduced[3*TRIPLES+1];
-        end else if (INPUTS % 3 == 1) begin : pass
-          assign combined[TRIPLES] = reduced[3*TRIPLES];
-        end
-
-        for (genvar t = 0; t < CARRIES; t++) begin : carried
-          assign combined[HEIGHT-CARRIES+t] = stage[level].column[j-1].reduce.carry[t];
-        end
-
-        // pipeline registers after the first and the last level
-        if (level == FIRST_LEVEL || level == LAST_LEVEL) begin : held
-          for (genvar i = 0; i < HEIGHT; i++) begin : position
-            logic stored;
-
-            always_ff @(posedge clk) begin
-              stored <= combined[i];
-            end
-
-            assign bits[i] = stored;
-          end
-        end else begin : direct
-          for (genvar i = 0; i < HEIGHT; i++) begin : position
-            assign bits[i] = combined[i];
-          end
+    // Rows whose bits never overlap are merged by wiring alone.
+    always_comb begin
+      rows = '{default: '0};
+      for (int r = 0; r < CANDIDATES.count; r++) begin
+        if (GROUP[r] != 0) begin
+          rows[GROUP[r]-1] |= candidate[r];
         end
       end
     end
   end
 
-  for (genvar j = 0; j < WIDTH; j++) begin : result
-    if (height(LAST_LEVEL, j) > 1) begin : two
-      assign rows_out[0][j] = stage[LAST_LEVEL].column[j].bits[0];
-      assign rows_out[1][j] = stage[LAST_LEVEL].column[j].bits[1];
-    end else begin : one
-      assign rows_out[0][j] = stage[LAST_LEVEL].column[j].bits[0];
-      assign rows_out[1][j] = 1'b0;
+  // stage 4 register, live bits only
+  for (genvar r = 0; r < STAGE4_COUNT; r++) begin : stage4_row
+    localparam logic [WIDTH-1:0] LIVE = STAGE4_TREE.live[r];
+    localparam logic [WIDTH-1:0] ONES = STAGE4_TREE.ones[r];
+    localparam int               BASE = live_bits(STAGE4_TREE, r);
+
+    for (genvar i = 0; i < runs(LIVE); i++) begin : run
+      localparam int LOW    = run_low(LIVE, i);
+      localparam int LENGTH = run_length(LIVE, i);
+
+      if (LIVE[LOW]) begin : stored
+        localparam int POSITION = BASE + bits_below(LIVE, LOW);
+
+        assign stage4_next[POSITION +: LENGTH] = stage[FIRST_LEVEL].rows[r][LOW +: LENGTH];
+        assign stage4_rows[r][LOW +: LENGTH]   = stage4_bits[POSITION +: LENGTH];
+      end else begin : fixed
+        assign stage4_rows[r][LOW +: LENGTH] = ONES[LOW +: LENGTH];
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    stage4_bits <= stage4_next;
+  end
+
+  // stage 5 register, live bits only
+  for (genvar r = 0; r < 2; r++) begin : stage5_row
+    localparam logic [WIDTH-1:0] LIVE = STAGE5_TREE.live[r];
+    localparam logic [WIDTH-1:0] ONES = STAGE5_TREE.ones[r];
+    localparam int               BASE = live_bits(STAGE5_TREE, r);
+
+    for (genvar i = 0; i < runs(LIVE); i++) begin : run
+      localparam int LOW    = run_low(LIVE, i);
+      localparam int LENGTH = run_length(LIVE, i);
+
+      if (LIVE[LOW]) begin : stored
+        localparam int POSITION = BASE + bits_below(LIVE, LOW);
+
+        assign stage5_next[POSITION +: LENGTH] = stage[LAST_LEVEL].rows[r][LOW +: LENGTH];
+        assign rows_out[r][LOW +: LENGTH]      = stage5_bits[POSITION +: LENGTH];
+      end else begin : fixed
+        assign rows_out[r][LOW +: LENGTH] = ONES[LOW +: LENGTH];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage5_bits <= stage5_next;
   end
 
 endmodule

@@ -71,14 +71,20 @@ module xtc_tile_partial_sum #(
   // leave 16 x third_negative over, odd taps 4 x second_negative.
   for (genvar k = 0; k < TAPS; k++) begin : tap
     logic [11:0] first_row;
-    logic [12:0] second_magnitude;
     logic [12:0] second_row;
     logic [11:0] third_row;
 
+    // The magnitudes are kept apart from the sign, so that a coefficient bit
+    // enters each on one pin. Merged with the sign, the rows took both
+    // polarities of the bit and loaded it past 24 pins.
+    (* keep *) logic [12:0] second_magnitude;
+    (* keep *) logic [11:0] third_magnitude;
+
     assign first_row        = ({12{first_positive[k]}} & coefficient[k]) | ({12{first_negative[k]}} & ~coefficient[k]);
     assign second_magnitude = ({13{second_one[k]}} & {coefficient[k][11], coefficient[k]}) | ({13{second_two[k]}} & {coefficient[k], 1'b0});
+    assign third_magnitude  = {12{third_one[k]}} & coefficient[k];
     assign second_row       = second_magnitude ^ {13{second_negative[k]}};
-    assign third_row        = ({12{third_one[k]}} & coefficient[k]) ^ {12{third_negative[k]}};
+    assign third_row        = third_magnitude ^ {12{third_negative[k]}};
 
     assign dense[3*k] = WIDTH'({~first_row[11], first_row[10:0]});
 
