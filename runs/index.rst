@@ -93,6 +93,66 @@ fill. The record named in the last column gives the paths and the fix.
      - 13,040
      - 1,941
      - top-placement
+   * - tile-28-2
+     - 6376011
+     - xtc_tile
+     - placement
+     - +43.5
+     - 0
+     - -10.3 / -9.4 (ideal)
+     - not measured
+     - not run
+     - 14,643
+     - not measured
+     - not measured
+   * - tile-28-2
+     - 6376011
+     - xtc_tile
+     - clock tree
+     - +39.0
+     - 0
+     - +24.2 / +10.1
+     - not measured
+     - not run
+     - 14,685
+     - not measured
+     - tile-fanout-speed
+   * - tile-so-3
+     - d0e47ba
+     - xtc_tile
+     - sign-off (PASS)
+     - +57.6
+     - 0
+     - +27.1 / +9.6
+     - not measured
+     - 0
+     - not measured
+     - not measured
+     - tile-taps28
+   * - top-K
+     - c19f1e9
+     - xtc_top
+     - routed
+     - +21.4
+     - 0
+     - +12.0 / +9.1
+     - 0
+     - 0
+     - 16,874
+     - 2,377.4
+     - top-route
+   * - top-3
+     - 6376011
+     - xtc_top
+     - routed
+     - +11.9
+     - 0
+     - +15.2 / +6.9
+     - 0
+     - 0
+     - not measured
+     - not measured
+     - top-route
 
 Runs marked draft used the top's RTL while it was being written, before it
 was first committed.
