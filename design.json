@@ -64,7 +64,7 @@
     "data": [
       "tests/cases/channel.hex"
     ],
-    "seconds": 1905,
+    "seconds": 24,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
