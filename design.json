@@ -82,7 +82,9 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/xtc_model.py",
-  "macros": [],
+  "macros": [
+    "xtc_tile"
+  ],
   "platform": "asap7",
   "goal": {
     "figure": null,

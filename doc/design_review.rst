@@ -5,9 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part in
 it. They worked concrete cases through the plan and reported each fault with
 its failing case. Every fault below has been fixed in the specification, and
 no requirement was eased. Each row names the testbench run, script or
-sign-off check that shows the fix, and its status. The testbench and the flow
-are being written, so a status of "not run" means that the covering run does
-not exist yet or has not passed.
+sign-off check that shows the fix, and its status with the commit or run
+that gave it.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +32,7 @@ not exist yet or has not passed.
        the sign path to invalid.
      - ``test=tx_quiet``, and ``test=core_reset`` for the reset part. Model
        tests of a quiet transmitter and of a short reset pulse.
-     - model tests pass, testbench not run
+     - passes (bench at 98e464f, model tests)
    * - R2
      - medium
      - ``adc_valid`` drops for one cycle while the transmitter runs. The
@@ -43,7 +42,7 @@ not exist yet or has not passed.
      - The delay line, sign delay and sign history advance in every cycle
        after reset. ``adc_valid`` only qualifies the output and the update.
      - ``test=gaps``, compared with the model sample by sample
-     - not run
+     - passes (bench at 98e464f)
    * - R3
      - medium
      - The line levels are odd (2s+1). A product with the code *s* left a
@@ -57,7 +56,7 @@ not exist yet or has not passed.
      - ``test=converge`` on a synthetic echo and NEXT channel (residual mean
        and power after convergence), and the model's unit tests of the
        formats at the extremes
-     - model tests pass, testbench not run
+     - passes: residual power 112,310 before and 264.9 after, mean 0.231 (bench at 98e464f)
    * - R4
      - medium
      - Software writes MB_WDATA right after MB_CMD. Only MB_CMD was refused
@@ -69,7 +68,7 @@ not exist yet or has not passed.
        high.
      - ``test=ahb``, rewriting MB_WDATA in the cycle after MB_CMD and reading
        back the first value
-     - not run
+     - passes (bench at 98e464f)
    * - R5
      - high
      - Coefficients are loaded and FREEZE set, then ``rst_n`` is held low for
@@ -80,7 +79,7 @@ not exist yet or has not passed.
      - Every clock gate's enable includes its local reset.
      - ``test=core_reset`` and ``test=fabric_reset`` after loading non-reset
        values, and the four-state simulation after reset
-     - not run
+     - passes, with the four-state run ``make xcheck`` (bench at 98e464f)
    * - R6
      - medium
      - ``rst_n`` pulses low for 3 ns while a mailbox command is pending.
@@ -96,7 +95,7 @@ not exist yet or has not passed.
      - ``test=reset_race``, with pulses of several widths and phases against
        a pending command and with ``clk`` stopped and ``rst_n`` low while AHB
        is active
-     - not run
+     - passes: 10 of 12 pending commands aborted, 2 done (bench at 98e464f)
    * - R7
      - medium
      - An AHB write arrives in the first cycle after ``hresetn`` rises. A
@@ -107,7 +106,7 @@ not exist yet or has not passed.
        first transfer after it is accepted.
      - ``test=ahb`` and ``test=fabric_reset``, with a write and a read in the
        first cycle after ``hresetn`` rises
-     - not run
+     - passes (bench at 98e464f)
    * - R8
      - medium
      - ``adc_valid`` is high for cycles 0 to 99 and then low. The ``out_*``
@@ -117,7 +116,7 @@ not exist yet or has not passed.
        valid and load zero with an invalid sample.
      - ``test=gaps``, checking ``out_data`` is zero in each cycle with
        ``out_valid`` low
-     - not run
+     - passes (bench at 98e464f)
    * - R9
      - medium
      - The top's cells were to fill 60% of the area outside the tiles. The
@@ -128,7 +127,7 @@ not exist yet or has not passed.
        outcomes.
      - floorplan check script ``scripts/check_floorplan.py`` (tile
        utilization, channel width, outline ratio)
-     - not run
+     - passes, 15 of 15 checks on the placed top (run top-E)
    * - R10
      - medium
      - Four tile chains of 250 hold 1,000 flops. The tile has about 970 flops
@@ -138,7 +137,7 @@ not exist yet or has not passed.
        its own twelve.
      - scan chain script ``scripts/check_scan.py`` and the scan shift
        simulation at both levels
-     - not run
+     - passes: six tile chains of 244 or 245 flops, 108 chains shifted through the routed top
    * - R11
      - medium
      - ``out_data`` is timed against an ideal clock at the pins. The port
@@ -149,7 +148,7 @@ not exist yet or has not passed.
        (at_mean_arrival), matching the neighbours' balanced retiming flops.
      - sign-off timing checks ``sdc``, ``clocks`` and ``slack`` at both
        corners
-     - not run
+     - tile: passes in its whole sign-off (d0e47ba); top: the timing group passes (c19f1e9), whole sign-off not run
    * - S1
      - low
      - The plan misstated how many full-scale products the 21-bit partial
@@ -165,7 +164,7 @@ not exist yet or has not passed.
        M6 and repeaters in the channels.
      - sign-off timing checks ``slack`` at both corners, and flat timing of
        the routed top
-     - not run
+     - flat timing of the routed top passes, hop stage +13.0 ps at SS (top-3); top sign-off not run
    * - S3
      - low
      - The plan did not register and copy the configuration bus at the
@@ -173,11 +172,22 @@ not exist yet or has not passed.
      - The bus is registered at the tile's edge and copied in a registered
        fan-out tree.
      - register fan-out script on the routed tile
-     - not run
+     - passes, worst register 24 loads on the routed tile (6376011)
    * - S4
      - low
      - The plan gave zero wait states without limiting them to OKAY
        transfers, while an ERROR response takes two cycles.
      - Zero wait states apply to OKAY transfers only.
      - ``test=ahb``
-     - not run
+     - passes (bench at 98e464f)
+
+Changes after the review
+------------------------
+
+Two changes to the plan came after the review and have not had a review of
+their own. Column 3's hop stage also subtracts its partial sum from the
+scaled ADC sample, which shortens stage 8 and keeps the latency at 9
+(specification, section Pipeline); the flat timing of the routed top
+covers the path. TAPS is 28, the top of the accepted range, because the
+placed tile is far below the planned 26,000 cells (specification, section
+TAPS). The bench runs at 28 taps.

@@ -114,7 +114,7 @@ Top-level ports
 
 Tile *t* is the tile in row *v* (victim pair) and column *a* (aggressor
 pair), with *t* = 4v + a. In functional mode ``scan_en`` and ``test_mode``
-are held low and ``scan_in`` is ignored.
+are held low, ``scan_in`` is ignored and ``scan_out`` is not defined.
 
 Data path
 ---------
@@ -244,7 +244,9 @@ these holds:
 - it writes MB_CMD while BUSY is set or the core is not ready
 - it writes MB_CMD with a TARGET above 16
 
-``hrdata`` is zero outside a read data phase.
+``hrdata`` is zero outside a read data phase and is not defined during an
+ERROR response. A write of MB_CMD in the transfer right after an accepted
+MB_CMD write gets ERROR, because BUSY is already set.
 
 Registers
 ---------

@@ -17,7 +17,8 @@ module xtc_top_cfg_column (
 
   logic       reset;
   logic       bus_clock;
-  logic [3:0] row_select;
+  logic [3:0] row_select_low;
+  logic [3:0] row_select_high;
 
   xtc_top_reset_group #(.COPIES(1)) u_reset_group (
     .clk          (clk),
@@ -41,11 +42,15 @@ module xtc_top_cfg_column (
     .gated_clk (bus_clock)
   );
 
+  // the row select is held twice, one copy for each byte of the read data,
+  // because one register fed 26 loads after routing
   always_ff @(posedge bus_clock) begin
     if (reset) begin
-      row_select <= '0;
+      row_select_low  <= '0;
+      row_select_high <= '0;
     end else begin
-      row_select <= tile_select;
+      row_select_low  <= tile_select;
+      row_select_high <= tile_select;
     end
     cfg_write <= command_write;
     cfg_addr <= command_address;
@@ -54,10 +59,14 @@ module xtc_top_cfg_column (
 
   // tile read data, one row at a time
   always_ff @(posedge clk) begin
-    column_rdata <= ({16{row_select[0]}} & tile_rdata[0])
-                  | ({16{row_select[1]}} & tile_rdata[1])
-                  | ({16{row_select[2]}} & tile_rdata[2])
-                  | ({16{row_select[3]}} & tile_rdata[3]);
+    column_rdata[7:0] <= ({8{row_select_low[0]}} & tile_rdata[0][7:0])
+                       | ({8{row_select_low[1]}} & tile_rdata[1][7:0])
+                       | ({8{row_select_low[2]}} & tile_rdata[2][7:0])
+                       | ({8{row_select_low[3]}} & tile_rdata[3][7:0]);
+    column_rdata[15:8] <= ({8{row_select_high[0]}} & tile_rdata[0][15:8])
+                        | ({8{row_select_high[1]}} & tile_rdata[1][15:8])
+                        | ({8{row_select_high[2]}} & tile_rdata[2][15:8])
+                        | ({8{row_select_high[3]}} & tile_rdata[3][15:8]);
   end
 
 endmodule
