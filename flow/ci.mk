@@ -4,10 +4,11 @@
 model-test:
 	python3 -m unittest discover -s model
 
+# The mutant draw takes most of the time, so it gets eight threads.
 function-top:
-	signoff run signoff/xtc_top.toml --only lock,design,bench
+	signoff run signoff/xtc_top.toml --only lock,design,bench,coverage,mutants -j 8
 
 function-tile:
 	signoff run signoff/xtc_tile.toml --only lock,design,bench
 
-CI_TARGETS := model-test function-top function-tile $(CI_TARGETS) top-early top-check-floorplan
+CI_TARGETS := model-test function-top function-tile $(CI_TARGETS) tile-views top-early top-check-floorplan

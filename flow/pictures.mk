@@ -1,9 +1,9 @@
 # layout pictures for the documents, reduced from the flow's own
-DOC_PICTURES := doc/images/xtc_top_placed.png
+DOC_PICTURES := doc/images/xtc_top_routed.png
 
 .PHONY: pictures
 pictures: $(DOC_PICTURES)
 
-doc/images/xtc_top_placed.png: $(TOP_PLACE)
+doc/images/xtc_top_routed.png: build/xtc_top/final.png
 	mkdir -p doc/images
-	convert $(TOP_BUILD)/placed.png -resize 480x480 -colors 64 $@
+	convert $< -resize 480x480 -colors 64 $@

@@ -54,6 +54,11 @@ top-cts: $(TOP_CTS)
 top-route: $(TOP_ROUTE)
 top-final: $(TOP_FINAL)
 
+# the tile's views come from its own flow unless another folder is named
+ifeq ($(TILE_VIEWS),build/xtc_tile/views)
+$(TOP_SYNTH): | $(TILE_VIEWS_STAMP)
+endif
+
 $(TOP_SYNTH):
 	rm -rf $(TOP_BUILD)/synth $(TOP_BUILD)/stamps/synth.*
 	mkdir -p $(TOP_BUILD)/synth $(TOP_BUILD)/stamps $(TOP_RESULTS)

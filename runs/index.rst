@@ -153,6 +153,30 @@ fill. The record named in the last column gives the paths and the fix.
      - not measured
      - not measured
      - top-route
+   * - top-4
+     - 6e8d1db
+     - xtc_top
+     - routed
+     - +62.5
+     - 0
+     - +23.8 / +2.9
+     - 6 tracks
+     - 9
+     - 17,214
+     - 2,406.3
+     - top-route
+   * - top-5
+     - see top-route
+     - xtc_top
+     - routed
+     - +24.4
+     - 0
+     - +23.9 / +6.1
+     - 3 tracks
+     - 1
+     - 16,985
+     - 2,402.8
+     - top-route
 
 Runs marked draft used the top's RTL while it was being written, before it
 was first committed.

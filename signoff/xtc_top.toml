@@ -54,10 +54,11 @@ output_ns = [0.0, 1.6]
 [power]
 sources.VDD = [
   ["M9", 20.0, 20.0], ["M9", 20.0, 70.0], ["M9", 20.0, 120.0], ["M9", 20.0, 170.0], ["M9", 20.0, 220.0],
-  ["M9", 70.0, 20.0], ["M9", 70.0, 70.0], ["M9", 70.0, 120.0], ["M9", 70.0, 170.0], ["M9", 70.0, 220.0],
-  ["M9", 120.0, 20.0], ["M9", 120.0, 70.0], ["M9", 120.0, 120.0], ["M9", 120.0, 170.0], ["M9", 120.0, 220.0],
-  ["M9", 170.0, 20.0], ["M9", 170.0, 70.0], ["M9", 170.0, 120.0], ["M9", 170.0, 170.0], ["M9", 170.0, 220.0],
-  ["M9", 220.0, 20.0], ["M9", 220.0, 70.0], ["M9", 220.0, 120.0], ["M9", 220.0, 170.0], ["M9", 220.0, 220.0],
+  ["M9", 20.0, 270.0], ["M9", 70.0, 20.0], ["M9", 70.0, 70.0], ["M9", 70.0, 120.0], ["M9", 70.0, 170.0],
+  ["M9", 70.0, 220.0], ["M9", 70.0, 270.0], ["M9", 120.0, 20.0], ["M9", 120.0, 70.0], ["M9", 120.0, 120.0],
+  ["M9", 120.0, 170.0], ["M9", 120.0, 220.0], ["M9", 120.0, 270.0], ["M9", 170.0, 20.0], ["M9", 170.0, 70.0],
+  ["M9", 170.0, 120.0], ["M9", 170.0, 170.0], ["M9", 170.0, 220.0], ["M9", 170.0, 270.0], ["M9", 220.0, 20.0],
+  ["M9", 220.0, 70.0], ["M9", 220.0, 120.0], ["M9", 220.0, 170.0], ["M9", 220.0, 220.0], ["M9", 220.0, 270.0],
 ]
 sources.VSS = [
   ["M9", 45.0, 45.0], ["M9", 45.0, 95.0], ["M9", 45.0, 145.0], ["M9", 45.0, 195.0], ["M9", 45.0, 245.0],

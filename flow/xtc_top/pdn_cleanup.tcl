@@ -1,10 +1,10 @@
 # The tiles' grid leaves a short M8 strip of each net in the channel below
 # each tile row. Where a mesh strap of the other net runs through that
-# channel, the strip of one net ends up 0.62 um from it, under the M8 spacing
-# for wide wires. Such strips are removed with the vias that land on them,
+# channel, the strip of one net ends up 0.6 to 1.0 um from it, under the M8 spacing
+# of 1.0 um for wide wires. Such strips are removed with the vias that land on them,
 # because the mesh straps on either side already join the channel's straps.
 set block [ord::get_db_block]
-set clearance [expr {round(0.7 * [$block getDbUnitsPerMicron])}]
+set clearance [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
 
 proc m8_boxes {net} {
   set boxes {}
