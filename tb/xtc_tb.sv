@@ -672,6 +672,7 @@ module xtc_tb;
     logic [11:0] unmapped [10] = '{12'h010, 12'h014, 12'h01c, 12'h040, 12'h080, 12'h100, 12'h204, 12'h400, 12'h800, 12'hffc};
     int bad_targets [4] = '{17, 18, 24, 31};
     int full_tiles [1] = '{6};
+    real base_period;
     start_up();
     traffic(90, 90, 60);
 
@@ -830,7 +831,35 @@ module xtc_tb;
     u_ahb.check_read(MB_RDATA, {16'h0, first});
     config_read(1, 2, value);
     u_ahb.check_read(MB_RDATA, {16'h0, value});
+
+    // every coefficient of every tile, checked at the output
+    traffic(0, 0, 0);
+    wait_clk(20);
+    base_period = period_ns;
+    if (period_ns < 4.0) period_ns = 4.0;
+    for (int t = 0; t < tiles_count; t++) begin
+      for (int k = 0; k < taps_count; k++) begin
+        do value = map_coefficient();
+        while (coef_taps(int'($signed(value))) == coef_taps(u_model.coef[t][k]));
+        u_model.config_write(t, k, value);
+        mailbox(t, k, 1, value, first, status);
+      end
+    end
+    period_ns = base_period;
+    traffic(100, 100, 0);
+    wait_clk(100);
+    for (int t = 2; t < tiles_count; t += 4) config_check(t, $urandom_range(TAPS - 1, 0));
   endtask
+
+  // The clock is slowed to 4 ns for the load, because a command then costs
+  // about a quarter of the core cycles it takes at 1 ns.
+  // Small values keep the sums of the check clear of the output rails.
+  function automatic logic [15:0] map_coefficient();
+    int value;
+    value = int'($urandom_range(36, 0)) + 4;
+    if ($urandom_range(1, 0) == 1) value = -value;
+    return 16'(value * 16 + int'($urandom_range(15, 0)));
+  endfunction
 
   task automatic load_random_config();
     for (int t = 0; t < tiles_count; t++) config_write(t, $urandom_range(TAPS - 1, 0), random_coefficient(1800));
@@ -1219,6 +1248,19 @@ module xtc_tb;
     end
     for (int t = 1; t < tiles_count; t += 2) config_check(t, $urandom_range(TAPS - 1, 0));
     for (int k = 1; k < taps_count; k += 3) config_check(8, k);
+
+    // every ERR_LAG, all tiles adapting from the reset values
+    core_reset_pulse(4);
+    wait_clk(10);
+    settle_core_reset();
+    traffic(100, 100, 100);
+    for (int lag = 0; lag < 32; lag++) begin
+      config_write(LAG_TARGET, 0, 16'(lag));
+      wait_clk(24);
+    end
+    traffic(100, 100, 0);
+    wait_clk(10);
+    for (int k = 0; k < taps_count; k += 3) config_check(13, k);
   endtask
 
   // each run in a process of its own, which keeps every compiled body small
