@@ -439,8 +439,8 @@ the column registers of one pair (15 flops), one victim's ADC alignment
 registers (120 flops), and repeaters for up to 504 partial-sum wires, which
 fill a small share of its 8 um by 316.8 um of rows.
 
-Measured sizes from the first placements (runs tile-taps24, tile-taps28 and
-top-placement in runs/):
+Measured sizes from the placements and routes in runs/ (tile-taps24,
+tile-fanout-speed, top-placement and top-route):
 
 .. list-table::
    :header-rows: 1
@@ -451,25 +451,66 @@ top-placement in runs/):
      - measured
    * - tile placed cells
      - 26,000
-     - 12,892 at 24 taps, 14,142 at 28 taps
-   * - tile mean cell area
-     - 0.112 um2
-     - 0.143 um2 at 28 taps
+     - 12,892 at 24 taps, 14,643 at 28 taps
+   * - tile cell area after the tree
+     - 2,920 um2
+     - 2,135.5 um2 at 28 taps
    * - tile outline
      - 70.2 x 70.2 um
-     - 59.616 x 58.320 um
+     - 60.48 x 60.48 um
    * - top's own cells
      - 14,000
-     - 6,493 synthesized, 13,040 placed
+     - 6,541 synthesized, 16,985 routed
    * - die outline
      - 336.8 x 336.8 um
-     - 270.864 x 265.680 um (1.02:1)
+     - 270.864 x 274.320 um (1.013:1)
    * - channels
      - 8 um
-     - 5.184 um between columns, 4.320 um between rows
+     - 4.320 um
    * - TAPS chosen
      - 24
      - 28
+
+Outline as built
+~~~~~~~~~~~~~~~~
+
+The floorplan generator gives the outline from the tile's outline, the
+channel width and the strips, with a core margin of 1.296 um at the west and
+east edges and 2.160 um at the south and north edges (whole sites and rows):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - figure
+     - derivation
+     - value
+   * - array span
+     - 4 x 60.48 + 3 x 4.32
+     - 254.88 um
+   * - die width
+     - 1.296 + 6.048 (west strip) + 254.88 + 7.344 (east strip) + 1.296
+     - 270.864 um
+   * - die height
+     - 2.160 + 4.320 (south strip) + 254.88 + 10.800 (north strip) + 2.160
+     - 274.320 um
+   * - die area
+     - width x height
+     - 0.0743 mm2
+   * - aspect ratio
+     - height / width
+     - 1.013
+
+The top's own logic synthesizes to 6,541 cells, about half the planned
+14,000, because the plan counted the repeaters on the wires that cross the
+array and the clock and hold buffers, which only the layout adds. The routed
+top holds 16,985 cells of its own.
+
+The channels are 4.32 um wide, set by a cell row of 1.674 um and the halos
+of 0.864 and 1.080 um around the tiles, well inside the limit of 12 um. The
+top's own cells fill 17.3% of the area outside the tiles and the whole die
+is 84.1% full with the tiles counted whole. These are outcomes of the
+sizing, not targets.
 
 Top pin edges
 ~~~~~~~~~~~~~

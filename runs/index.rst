@@ -128,7 +128,7 @@ fill. The record named in the last column gives the paths and the fix.
      - 0
      - not measured
      - not measured
-     - tile-taps28
+     - tile-signoff
    * - top-K
      - c19f1e9
      - xtc_top
@@ -166,7 +166,7 @@ fill. The record named in the last column gives the paths and the fix.
      - 2,406.3
      - top-route
    * - top-5
-     - see top-route
+     - 42339de
      - xtc_top
      - routed
      - +24.4

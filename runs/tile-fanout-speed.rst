@@ -58,3 +58,9 @@ with one register per stage, and stores only bits that can be non-zero.
 The scan shift simulation passes on all six chains of the routed tile, the
 SLVT share is 0%, and the placed netlist is proved equivalent to the RTL.
 The tile's whole sign-off run has not been repeated on this RTL.
+
+.. image:: ../doc/images/xtc_tile_routed.png
+   :width: 360
+   :alt: the routed tile at 28 taps
+
+The routed tile at commit 6376011 (``make pictures``).

@@ -1,0 +1,66 @@
+Tile: first sign-off runs
+=========================
+
+Three runs of ``signoff run signoff/xtc_tile.toml -j 8`` on the routed tile
+at 28 taps, the last at commit d0e47ba.
+
+The first whole run (34 min 53 s) failed three checks::
+
+  SIGNOFF FAIL xtc_tile (not signed off): 24 passed; failed: coverage, electrical, record
+  fail port_buffers: 5 ports meet logic with no buffer or pad between: scan_out[1], ..., scan_out[5]
+  error run: run test=workload of xtc_tb does not pass: BENCH FAIL 1302.0 ns:
+        out_data pair 0 phase 0 is 1573, expected 1572 (valid 1) at edge 1302
+  error run: runs/signoff.csv has no row for xtc_tile
+
+The scan stitch had joined each scan_out port to the last flop's output net,
+which also feeds logic, and port buffering passed those ports by. The stitch
+now puts a buffer of the flop's flavour at each scan_out port. The record
+row was written with ``--record``. The coverage build's workload miss, one
+LSB on one sample, did not come back in the later runs and was not
+explained; it stands as an open weakness of the bench or the RTL.
+
+Two other changes went in with the fixes. The power grid gained its M4
+straps: M4 runs parallel to the M2 rails in this kit, and the grid builder
+refused the rails' via stacks beside an M4 strap of the same net (PDN-0179),
+so the straps are drawn after the grid on tracks beside their own rails.
+The tile's port budgets went from 500 to 600 ps, as the specification's
+timing budgets give them; the first run had at least 197 ps of slack on
+every port path.
+
+The third run (32 min 51 s) passed::
+
+  SIGNOFF PASS xtc_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+  PASS  coverage     lines 100 % (100 of 100); branches 100 % (29 of 29)
+  PASS  mutants      96.7 %, control 95 %
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 1
+     - run 3
+   * - setup WNS, func, SS / FF
+     - +55.5 / +335.7 ps
+     - +57.6 / +247.9 ps
+   * - hold WNS, func, SS / FF
+     - +27.1 / +10.1 ps
+     - +27.1 / +9.6 ps
+   * - IR drop
+     - 0.368%
+     - 0.224% (1.57 mV, limit 1%)
+   * - DRC violations
+     - 0
+     - 0
+   * - clock latency, skew at SS
+     - 182, 18 ps
+     - 171, 17 ps
+   * - power, workload at TT
+     - 7.86 mW
+     - 7.90 mW
+
+The worst setup path ran from the delay line into the last compression
+stage (``u_delay_line.slot[8].stored_code[2]`` to
+``u_phase0.u_compress.stage[5]``). The project's fan-out check failed on
+this layout (60 registers above 24 loads, up to 36), which led to the change
+recorded in tile-fanout-speed. The whole sign-off is repeated on the RTL
+after that change.
