@@ -177,6 +177,18 @@ fill. The record named in the last column gives the paths and the fix.
      - 16,985
      - 2,402.8
      - top-route
+   * - top-ir
+     - 24f8617
+     - xtc_top
+     - layout checks (ir fails)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 on signals
+     - 16,985
+     - 2,402.8
+     - top-ir
 
 Runs marked draft used the top's RTL while it was being written, before it
 was first committed.
