@@ -194,11 +194,11 @@ made before it is refilled would mix the old and new lag.
 Open items
 ----------
 
-- TAPS is 24 in the plan and is chosen from 16 to 28 after the first
-  placement, which fixes the number of coefficients per tile.
-- The tile and die sizes in the specification are estimates until the first
-  synthesis and placement.
-- The hand-off views, the measured insertion delay and the sign-off results
-  have not been produced yet.
-- The testbench runs and flow checks that cover the design review findings
-  have not run yet (document Design review).
+- The top has not had a whole sign-off run. Its static IR drop misses its
+  2% share (VDD 3.51%, VSS 7.37%, run top-ir in runs/), so the bump feed
+  and the M8 and M9 straps will change, and the DRC, LVS and gate
+  simulation of the top are still to come.
+- The hand-off views of the tile (GDS, LEF, Liberty for the slow, typical
+  and fast corners) are built by ``make tile-views``; those of the top
+  (``make top-final``) are not yet signed off.
+- TAPS is 28, so each tile holds 28 coefficients at addresses 0 to 27.
