@@ -148,7 +148,7 @@ that gave it.
        (at_mean_arrival), matching the neighbours' balanced retiming flops.
      - sign-off timing checks ``sdc``, ``clocks`` and ``slack`` at both
        corners
-     - tile: passes in its whole sign-off (d0e47ba); top: the timing group passes (c19f1e9), whole sign-off not run
+     - tile: passes in its whole sign-off (run tile-so-4); top: the timing group passes (c19f1e9), whole sign-off not run
    * - S1
      - low
      - The plan misstated how many full-scale products the 21-bit partial

@@ -189,6 +189,18 @@ fill. The record named in the last column gives the paths and the fix.
      - 16,985
      - 2,402.8
      - top-ir
+   * - tile-so-4
+     - 6ad5044
+     - xtc_tile
+     - sign-off (PASS)
+     - +49.0
+     - 0
+     - +19.4 / +4.4
+     - not measured
+     - 0
+     - 14,710
+     - not measured
+     - tile-signoff
 
 Runs marked draft used the top's RTL while it was being written, before it
 was first committed.

@@ -62,5 +62,36 @@ The worst setup path ran from the delay line into the last compression
 stage (``u_delay_line.slot[8].stored_code[2]`` to
 ``u_phase0.u_compress.stage[5]``). The project's fan-out check failed on
 this layout (60 registers above 24 loads, up to 36), which led to the change
-recorded in tile-fanout-speed. The whole sign-off is repeated on the RTL
-after that change.
+recorded in tile-fanout-speed.
+
+On the RTL after that change (commit 6ad5044) a whole run first failed only
+the record check, because the tile's area, cell and endpoint figures had
+moved with the new carry-save tree; they were recorded again with
+``--record --only bench,placement,size,constrained``. The next whole run
+(run tile-so-4, ``-j 12``, about 19 minutes) passed::
+
+  SIGNOFF PASS xtc_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run tile-so-4
+   * - setup WNS, func, SS / TT / FF
+     - +49.0 / +188.9 / +234.3 ps
+   * - hold WNS, func, SS / TT / FF
+     - +19.4 / +8.9 / +4.4 ps
+   * - IR drop
+     - 0.252% (1.77 mV)
+   * - DRC violations
+     - 0
+   * - clock latency, skew
+     - 184, 19 ps
+   * - power, workload at TT
+     - 7.86 mW
+   * - coverage, lines and branches
+     - 100%, 96.4%
+   * - mutants, all and control
+     - 96.7%, 90%
+   * - placed cells
+     - 14,710
