@@ -41,15 +41,18 @@ Resets
 
 At power-up both resets are asserted and both clocks are started.
 ``hresetn`` must be released on a rising edge of ``hclk``. ``rst_n`` may be
-released at any time with ``clk`` running. A normal start is:
+released at any time with ``clk`` running, and must have been low for at
+least 12 ns with ``clk`` running. A normal start is:
 
 1. Release ``hresetn``. The first AHB transfer after it is accepted.
-2. Release ``rst_n``. The transfers on ``tx``, ``adc`` and ``err`` at the
-   seventh rising edge of ``clk`` after release are the first accepted.
+2. Release ``rst_n``. Send nothing valid on ``tx``, ``adc`` and ``err``
+   at the seventh rising edge of ``clk`` after release. Transfers from the
+   eighth edge on are accepted.
 3. Poll MB_STATUS until CORE_NOT_READY reads 0, then write 1 to CORE_RESET
    to clear it.
-4. Load the coefficients and configuration, if they are not left to adapt
-   from zero.
+4. Load the coefficients, if they are not left to adapt from zero, then
+   write ERR_LAG and each tile's STEP, and clear FREEZE in every tile.
+   Every tile is frozen after a core reset.
 
 Either reset may be applied alone at any time. A core reset clears the
 canceller's state and configuration and leaves the AHB registers as they

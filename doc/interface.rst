@@ -192,12 +192,22 @@ Resets
 
 ``rst_n`` is synchronized to ``clk`` by three flip-flops and then passes
 three register levels, so every core register leaves reset at the same
-edge. Counting the rising edges of ``clk`` after ``rst_n`` rises as 1, 2,
-and so on, the inputs sampled at edges 1 to 6 are ignored and the inputs
-sampled at edge 7 are the first accepted. The same counting applies to
-assertion: edges 1 to 6 after ``rst_n`` falls still process normally and
-reset acts from edge 7. A low pulse of ``rst_n`` must span at least one
-rising edge of ``clk`` with setup time to act. While the core is in reset,
+edge. Count the rising edges of ``clk`` after ``rst_n`` rises as 1, 2 and
+so on. Inputs sampled at edges 1 to 6 are ignored and inputs sampled from
+edge 8 on are accepted. Edge 7 can go either way, because ``rst_n`` can
+rise inside the setup window of the first synchronizer flop, so the user
+must send no valid transfer at edge 7. Assertion is counted the same way.
+Edges 1 to 6 after ``rst_n`` falls still process normally, edge 7 can go
+either way, and reset acts from edge 8 at the latest.
+
+``rst_n`` must stay low for at least 12 ns, and ``clk`` must run
+throughout that time. The pulse then spans at least 12 rising edges of
+``clk``, more than the synchronizer and the reset tree need, and at least
+three rising edges of ``hclk``, so the fabric's own copy of ``rst_n``
+captures it, CORE_RESET sets and a pending command is withdrawn. A shorter
+pulse can reset the core without the fabric seeing it, and a pulse while
+``clk`` is stopped leaves the core's registers as they were while the
+fabric reports a reset, so neither is allowed. While the core is in reset,
 ``out_valid`` and ``out_data`` are zero.
 
 ``hresetn`` is the fabric domain's synchronous reset. The first AHB transfer
@@ -215,7 +225,7 @@ Reset values:
    * - every coefficient
      - 0
    * - STEP, FREEZE of every tile
-     - 4, 0
+     - 4, 1
    * - ERR_LAG
      - 0
    * - MB_CMD, MB_WDATA, MB_RDATA
@@ -318,8 +328,7 @@ core not ready, either from the core's ready level or from its own copy of
 until software clears it, or until a fabric reset while the core is ready.
 A write that clears it while the core is not ready has no effect. After
 power-up CORE_RESET therefore reads 1, and software clears it once the core
-is ready. A core reset shorter than three ``hclk`` periods with no command
-pending can go unseen by the fabric.
+is ready.
 
 A command that is pending when the core becomes not ready is withdrawn: BUSY
 clears, ABORTED and CORE_RESET set, and the command has no effect after the
@@ -328,7 +337,10 @@ read data can have been taken before the withdrawal. With ``clk`` stopped
 and ``rst_n`` low, CORE_NOT_READY reads 1 and every write of MB_CMD gets
 ERROR.
 
-A fabric reset cuts short any command in flight. The mailbox then stays BUSY
+The holding registers and the core's read data register have no reset, and
+no reset enters their clock-gate enables. A reset of one domain therefore
+never changes a command or read data that the other domain is about to
+capture. A fabric reset cuts short any command in flight. The mailbox then stays BUSY
 for at least three ``hclk`` cycles and until the core's acknowledge is seen
 low. This covers a request that the core has already taken while ``clk``
 runs at its functional rate. With ``clk`` stopped or much slower, a command
@@ -342,7 +354,11 @@ A change of ERR_LAG takes effect at once in the sign delay, but the tiles'
 sign histories hold signs aligned to the old value for up to TAPS/2 cycles.
 Adaptation in the 32 cycles after an ERR_LAG command completes is not
 defined, so software sets FREEZE in every tile before it changes ERR_LAG and
-clears it afterwards. A write of STEP or FREEZE can act on updates already in
+clears it afterwards. Every tile is frozen after a core reset, so the
+canceller adds nothing but its loaded coefficients until software has
+written ERR_LAG and each tile's STEP and then cleared FREEZE. Adapting at
+the wrong ERR_LAG would pair errors with the wrong symbols and drive the
+later taps toward saturation. A write of STEP or FREEZE can act on updates already in
 the tile's pipeline, up to three cycles before the write is in place; which
 updates it catches is not defined.
 
@@ -371,18 +387,22 @@ Requests that can meet
      - DONE or ABORTED, depending on which the fabric sees first; the reset
        clears the effect in either case
    * - command in flight at a fabric reset
-     - executed or not, order free; the mailbox is BUSY after the reset as
-       the section Mailbox says
+     - executed as accepted or not at all; the mailbox is BUSY after the
+       reset as the section Mailbox says
    * - write of STEP or FREEZE while updates are in the tile's pipeline
      - the last three updates may or may not see the new value
    * - core reset alone in mid-traffic
-     - output invalid and zero from edge 7 after ``rst_n`` falls until the
-       pipeline has refilled; AHB registers keep their values
+     - output invalid and zero from edge 7 or 8 after ``rst_n`` falls until
+       the pipeline has refilled; every tile frozen; AHB registers keep
+       their values
    * - fabric reset alone in mid-traffic
      - cancelling and adapting go on; AHB registers return to reset values
    * - AHB transfer in the first cycle after ``hresetn`` rises
      - accepted
    * - transfer on ``tx``, ``adc`` or ``err`` at edge 7 after ``rst_n``
+       rises
+     - accepted or ignored, so none may be sent
+   * - transfer on ``tx``, ``adc`` or ``err`` at edge 8 after ``rst_n``
        rises
      - accepted
 

@@ -39,9 +39,11 @@ def outputs(word):
     return values
 
 
-def started(taps=24):
+def started(taps=24, adapting=True):
     model = Xtc(taps)
     model.run(6)
+    if adapting:
+        model.core.freeze = [False] * 16
     return model
 
 
@@ -312,14 +314,24 @@ class ResetTest(unittest.TestCase):
         model.run(100, rst_n=0, err_valid=1, err_sign=0x55, **traffic)
         core = model.core
         self.assertEqual(core.coefficients, [[0] * 24 for _ in range(16)])
-        self.assertEqual((core.step_size, core.freeze, core.err_lag), ([4] * 16, [False] * 16, 0))
+        self.assertEqual((core.step_size, core.freeze, core.err_lag), ([4] * 16, [True] * 16, 0))
         self.assertEqual(model.ahb_read(MB_WDATA), (0xCAFE, OKAY))
 
         quiet = 6 + 9 + 4
         for index in range(quiet + 2):
             model.step(err_valid=1, err_sign=0x55, **traffic)
+            if all(core.freeze):
+                core.freeze = [False] * 16
             changed = any(any(bank) for bank in core.coefficients)
             self.assertEqual(changed, index >= quiet, index)
+
+    def test_tiles_frozen_after_reset(self):
+        model = started(adapting=False)
+        traffic = dict(tx_valid=1, tx_sym=0x1F2E3D4C, adc_valid=1, adc_data=samples({0: (50, 60)}),
+                       err_valid=1, err_sign=0x5A)
+        model.run(300, **traffic)
+        self.assertEqual(model.core.freeze, [True] * 16)
+        self.assertEqual(model.core.coefficients, [[0] * 24 for _ in range(16)])
 
     def test_short_pulse_stops_updates_from_old_samples(self):
         model = started()
@@ -327,11 +339,14 @@ class ResetTest(unittest.TestCase):
             bank[:] = [100] * len(bank)
         traffic = dict(tx_valid=1, tx_sym=0x1F1F1F1F, adc_valid=1, err_valid=1, err_sign=0x5A)
         model.run(40, **traffic)
-        model.step(rst_n=0, **traffic)
-        for index in range(1, 22):
+        low = 12
+        model.run(low, rst_n=0, **traffic)
+        for index in range(low, low + 21):
             model.step(**traffic)
+            if all(model.core.freeze):
+                model.core.freeze = [False] * 16
             cleared = not any(any(bank) for bank in model.core.coefficients)
-            self.assertEqual(cleared, 6 <= index <= 19, index)
+            self.assertEqual(cleared, index <= low + 18, index)
 
     def test_fabric_reset_alone(self):
         model = started()

@@ -116,7 +116,7 @@ class Core:
     def clear(self):
         self.coefficients = [[0] * self.taps for _ in range(TILES)]
         self.step_size = [STEP_RESET] * TILES
-        self.freeze = [False] * TILES
+        self.freeze = [True] * TILES
         self.err_lag = 0
         self.slots = [{} for _ in range(PAIRS)]
         self.samples = {}

@@ -84,7 +84,7 @@ module xtc_tile_config #(
     always_ff @(posedge control_clk) begin
       if (control_reset[g]) begin
         step   <= STEP_RESET;
-        frozen <= 1'b0;
+        frozen <= 1'b1;
       end else begin
         step   <= stored_data[3:0];
         frozen <= stored_data[4];
