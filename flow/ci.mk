@@ -11,7 +11,7 @@ function-top:
 function-tile:
 	signoff run signoff/xtc_tile.toml --only lock,design,bench
 
-CI_TARGETS := model-test function-top function-tile $(CI_TARGETS) tile-views top-early top-check-floorplan
+CI_TARGETS := model-test function-top function-tile $(CI_TARGETS) tile-views top-early top-check-floorplan top-check-sources
 
 # every level from its sources to GDS, then the sign-off command and the
 # project's own checks; the tile first, because the top's level check reads
@@ -19,5 +19,5 @@ CI_TARGETS := model-test function-top function-tile $(CI_TARGETS) tile-views top
 .PHONY: signoff
 signoff: tile-views top-final
 	signoff run signoff/xtc_tile.toml
-	$(MAKE) --no-print-directory check-fanout check-vt scan-shift-tile scan-shift-top top-clock-check top-flat-timing top-check-floorplan
+	$(MAKE) --no-print-directory check-fanout check-vt scan-shift-tile scan-shift-top top-clock-check top-flat-timing top-check-floorplan top-check-sources
 	signoff run signoff/xtc_top.toml

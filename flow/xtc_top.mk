@@ -46,7 +46,7 @@ TOP_CTS := $(TOP_BUILD)/stamps/cts.$(call top_hash,$(TOP_PLACE),flow/xtc_top/clo
 TOP_ROUTE := $(TOP_BUILD)/stamps/route.$(call top_hash,$(TOP_CTS),$(TOP_CONFIG) flow/xtc_top/global_route.tcl)
 TOP_FINAL := $(TOP_BUILD)/stamps/final.$(call top_hash,$(TOP_ROUTE),flow/xtc_top/final.tcl $(TILE_GDS))
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-early top-check-floorplan
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-early top-check-floorplan top-check-sources
 top-synth: $(TOP_SYNTH)
 top-floorplan: $(TOP_FLOORPLAN)
 top-place: $(TOP_PLACE)
@@ -91,6 +91,10 @@ $(TOP_PLACE): $(TOP_FLOORPLAN)
 
 top-early: $(TOP_PLACE)
 	signoff run signoff/xtc_top.toml --early $(TOP_BUILD)/placed.def
+
+# the sign-off's IR feed points must be the floorplan's bumps
+top-check-sources: $(TOP_FLOORPLAN)
+	python3 scripts/power_sources.py --floorplan $(TOP_BUILD)/floorplan/floorplan.json --config signoff/xtc_top.toml
 
 top-check-floorplan: $(TOP_PLACE)
 	python3 scripts/check_floorplan.py --top-def $(TOP_BUILD)/placed.def --tile-lef $(TILE_LEF) \

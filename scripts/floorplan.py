@@ -58,13 +58,27 @@ STRAP_PITCH = 2.16
 STRAP_WIDTH = 0.12
 STRAP_INSET = 0.3
 
-# The M8 and M9 mesh puts VSS straps at 5 um plus a multiple of 10 um from the
-# die origin and VDD straps halfway between, so that the bumps of each net,
-# 50 um apart and the nets 25 um apart, land on straps of their own net.
+# M9 puts VSS straps at 5 um plus a multiple of 10 um from the die origin and
+# VDD straps halfway between, so that the bumps of each net, 50 um apart and
+# the nets 25 um apart, land on straps of their own net. The two bump grids
+# are centred on the die and hold 30 bumps each.
 MESH_PITCH = 10.0
 MESH_WIDTH = {"M8": 1.0, "M9": 1.6}
 BUMP_PITCH = 50.0
-BUMP_ORIGIN = {"VDD": 20.0, "VSS": 45.0}
+BUMP_ORIGIN = {"VDD": (10.0, 35.0), "VSS": (35.0, 10.0)}
+
+# M8 repeats six times a row of tiles, the nets alternating, and adds a pair
+# of narrow straps over the rows of each channel between rows of tiles and of
+# the south strip. Without the pair, a channel's cells reach a strap of one
+# net only through their rails. The pair stays under 0.5 um wide, where M8
+# needs only 40 nm of spacing, so that both straps fit over the rows.
+M8_CHANNEL_WIDTH = 0.48
+M8_CHANNEL_SPACING = 0.42
+M8_SPACING_WIDE = 1.0
+
+# Each bump feeds its strap over the length of a 16 um pad, in points one
+# strap width apart.
+PAD_SIZE = 16.0
 
 TILE_SIDES = [
     ("west", ["sym_*", "sgn_*"]),
@@ -483,14 +497,48 @@ class Top:
     def plan_power(self):
         channel_rows = self.column_x[1] - self.channel_x + HALO_X
         self.strap_offset = round((channel_rows + STRAP_INSET - self.core[0]) % STRAP_PITCH, 4)
-        self.mesh_offset = (round((MESH_PITCH / 2 - self.core[0]) % MESH_PITCH, 4),
-                            round((MESH_PITCH / 2 - self.core[1]) % MESH_PITCH, 4))
+        self.m9_offset = round((MESH_PITCH / 2 - self.core[0]) % MESH_PITCH, 4)
+
+        # M8 mesh, and a narrow pair over the rows of each channel
+        tile = self.tile
+        row_pitch = round(self.row_y[1] - self.row_y[0], 4)
+        self.m8_pitch = round(row_pitch / round(row_pitch / MESH_PITCH), 4)
+        self.m8_spacing = round(self.m8_pitch / 2 - MESH_WIDTH["M8"], 4)
+        centre = self.row_y[0] - self.channel_y / 2
+        pair = M8_CHANNEL_WIDTH + M8_CHANNEL_SPACING
+        self.m8_channel = (M8_CHANNEL_WIDTH, row_pitch, round((centre - pair / 2 - self.core[1]) % row_pitch, 4),
+                           M8_CHANNEL_SPACING)
+        self.m8_offset = round((centre + self.m8_pitch / 4 - self.core[1]) % self.m8_pitch, 4)
+        straps = []
+        for row in range(-1, ROWS):
+            middle = centre + row_pitch * (row + 1)
+            straps += [(middle - pair / 2, M8_CHANNEL_WIDTH), (middle + pair / 2, M8_CHANNEL_WIDTH)]
+            for k in range(round(row_pitch / self.m8_pitch)):
+                straps.append((middle + self.m8_pitch * (k + 0.25), MESH_WIDTH["M8"]))
+                straps.append((middle + self.m8_pitch * (k + 0.75), MESH_WIDTH["M8"]))
+        straps.sort()
+        for (low, low_width), (high, high_width) in zip(straps, straps[1:]):
+            gap = high - low - (low_width + high_width) / 2
+            needed = M8_SPACING_WIDE if max(low_width, high_width) >= 0.5 else 0.04
+            if gap < needed - 1e-6:
+                sys.exit("M8 straps at %.3f and %.3f um are %.3f um apart" % (low, high, gap))
+        for row in range(ROWS):
+            band = (self.row_y[row] - self.channel_y + HALO_Y, self.row_y[row] - HALO_Y)
+            middle = centre + row_pitch * row
+            if not (band[0] <= middle - pair / 2 - M8_CHANNEL_WIDTH / 2
+                    and middle + pair / 2 + M8_CHANNEL_WIDTH / 2 <= band[1]):
+                sys.exit("the M8 pair at %.3f um leaves the rows of its channel" % middle)
+
         self.bumps = {}
         x0, y0, x1, y1 = self.core
         for net, origin in BUMP_ORIGIN.items():
-            xs = [origin + BUMP_PITCH * i for i in range(int(self.width // BUMP_PITCH) + 1)]
-            ys = [origin + BUMP_PITCH * j for j in range(int(self.height // BUMP_PITCH) + 1)]
+            xs = [origin[0] + BUMP_PITCH * i for i in range(int(self.width // BUMP_PITCH) + 1)]
+            ys = [origin[1] + BUMP_PITCH * j for j in range(int(self.height // BUMP_PITCH) + 1)]
             self.bumps[net] = [(x, y) for x in xs for y in ys if x0 + 1 <= x <= x1 - 1 and y0 + 1 <= y <= y1 - 1]
+        points = int(round(PAD_SIZE / MESH_WIDTH["M9"]))
+        self.feeds = {net: [(x, round(y + MESH_WIDTH["M9"] * (k - (points - 1) / 2), 4))
+                            for x, y in sites for k in range(points)]
+                      for net, sites in self.bumps.items()}
 
     def make_regions(self):
         x0, y0, x1, y1 = self.core
@@ -656,8 +704,11 @@ def write_top_tcl(path, top):
         for name, box in sorted(top.regions.items()):
             tcl.write("set floorplan(region,%s) {%s}\n" % (name, " ".join("%.4f" % v for v in box)))
         tcl.write("set floorplan(strap) {%.4f %.4f %.4f}\n" % (STRAP_WIDTH, STRAP_PITCH, top.strap_offset))
-        tcl.write("set floorplan(mesh) {%.4f %.4f %.4f %.4f %.4f}\n"
-                  % (MESH_WIDTH["M8"], MESH_WIDTH["M9"], MESH_PITCH, top.mesh_offset[0], top.mesh_offset[1]))
+        tcl.write("set floorplan(m8) {%.4f %.4f %.4f %.4f}\n"
+                  % (MESH_WIDTH["M8"], top.m8_pitch, top.m8_offset, top.m8_spacing))
+        tcl.write("set floorplan(m8_channel) {%.4f %.4f %.4f %.4f}\n" % top.m8_channel)
+        tcl.write("set floorplan(m9) {%.4f %.4f %.4f %.4f}\n"
+                  % (MESH_WIDTH["M9"], MESH_PITCH, top.m9_offset, MESH_PITCH / 2 - MESH_WIDTH["M9"]))
         tcl.write("set floorplan(row_channels) {%s}\n" % " ".join("{%.4f %.4f}" % band for band in top.row_channels))
         tcl.write("set floorplan(row_span) {%.4f %.4f}\n" % top.row_span)
         tcl.write("set floorplan(hop_box) %.1f\n" % HOP_BOX)
@@ -746,7 +797,7 @@ def main():
                          "strips": {"west": top.west, "east": top.east, "north": top.north, "south": top.south},
                          "regions": top.regions, "pins": {p["name"]: p["side"] for p in pins},
                          "tiles": top.positions, "cells": top.cells, "cell_area": top.cell_area,
-                         "placed_area": top.placed_area, "group_area": top.group_area, "bumps": top.bumps}
+                         "placed_area": top.placed_area, "group_area": top.group_area, "bumps": top.bumps, "feeds": top.feeds}
     with open(os.path.join(out, "floorplan.json"), "w") as handle:
         json.dump(record, handle, indent=1)
 

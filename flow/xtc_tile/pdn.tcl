@@ -13,7 +13,10 @@ add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # straps
-add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.35
+# The M5 straps are wide because the top feeds each of them from its M8
+# crossings only, and a narrow strap between two crossings took most of the
+# top's share of IR drop.
+add_pdn_stripe -grid tile -layer M5 -width 0.408 -spacing 0.072 -pitch 5.4 -offset 1.35
 
 # vias
 add_pdn_connect -grid tile -layers {M1 M2}

@@ -20,12 +20,15 @@ lassign $floorplan(strap) strap_width strap_pitch strap_offset
 add_pdn_stripe -grid top -layer M5 -width $strap_width -pitch $strap_pitch -offset $strap_offset \
   -spacing [expr {$strap_pitch / 2 - $strap_width}]
 
-# M8 and M9 over the whole die, on the bump grid of the generator
-lassign $floorplan(mesh) m8_width m9_width mesh_pitch offset_x offset_y
-add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $mesh_pitch -offset $offset_y \
-  -spacing [expr {$mesh_pitch / 2 - $m8_width}]
-add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $mesh_pitch -offset $offset_x \
-  -spacing [expr {$mesh_pitch / 2 - $m9_width}]
+# M8 over the whole die, and a narrow pair over the rows of each channel
+lassign $floorplan(m8) width pitch offset spacing
+add_pdn_stripe -grid top -layer M8 -width $width -pitch $pitch -offset $offset -spacing $spacing
+lassign $floorplan(m8_channel) width pitch offset spacing
+add_pdn_stripe -grid top -layer M8 -width $width -pitch $pitch -offset $offset -spacing $spacing
+
+# M9 over the whole die, on the bump grid of the generator
+lassign $floorplan(m9) width pitch offset spacing
+add_pdn_stripe -grid top -layer M9 -width $width -pitch $pitch -offset $offset -spacing $spacing
 
 # Cut pitches of 78 nm on V5 to V7 and 114 nm on V8 keep the via arrays to
 # the deck's cut spacing, which the default arrays break.

@@ -1,8 +1,8 @@
-# The tiles' grid leaves a short M8 strip of each net in the channel below
-# each tile row. Where a mesh strap of the other net runs through that
-# channel, the strip of one net ends up 0.6 to 1.0 um from it, under the M8 spacing
-# of 1.0 um for wide wires. Such strips are removed with the vias that land on them,
-# because the mesh straps on either side already join the channel's straps.
+# The tiles' grid leaves a thin M8 strip of each net in the channel below
+# each tile row, between the channel's pair of mesh straps and under 1.0 um
+# (the M8 spacing for wide wires) from the strap of the other net. Such strips
+# are removed with the vias that land on them, because the pair already joins
+# the channel's M5 straps.
 set block [ord::get_db_block]
 set clearance [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
 
