@@ -64,7 +64,7 @@
     "data": [
       "tests/cases/channel.hex"
     ],
-    "seconds": 24,
+    "seconds": 58,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -74,6 +74,7 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=reset_race",
+      "+test=reset_minimum",
       "+test=tx_quiet",
       "+test=gaps",
       "+test=saturation",

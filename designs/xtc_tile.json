@@ -52,7 +52,7 @@
     "data": [
       "tests/cases/channel.hex"
     ],
-    "seconds": 30,
+    "seconds": 64,
     "timescale": "1ns/1ps",
     "instance": "dut.g_victim[0].g_aggressor[0].u_tile",
     "plusargs": [
@@ -63,6 +63,7 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=reset_race",
+      "+test=reset_minimum",
       "+test=tx_quiet",
       "+test=gaps",
       "+test=saturation",

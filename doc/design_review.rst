@@ -181,6 +181,82 @@ that gave it.
      - ``test=ahb``
      - passes (bench at 98e464f)
 
+Second review
+-------------
+
+A second reading of the plan against the requirements found four more
+cases, after the design had been built. Each was worked against the
+specification and the RTL and given a bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 26 20 12
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - T1
+     - medium
+     - A reset of one domain clears mailbox registers that the other
+       domain is about to capture. A fabric reset one ``hclk`` edge after
+       an accepted write would let the core, which sees the request late,
+       write a cleared or half-changed address and data; a core reset just
+       after the fabric saw the acknowledge would clear the read data
+       before the fabric loads it.
+     - Already handled. The holding registers and the core's read data
+       register have no reset and no reset in their clock-gate enables,
+       and the fabric loads MB_RDATA on the edge at which it first sees
+       the acknowledge. The interface now states it.
+     - ``test=fabric_reset`` (``hresetn`` 1 to 8 ``hclk`` edges after an
+       accepted write, at 1.0 GHz and with ``clk`` at 40 ns) and
+       ``test=reset_race`` (a core reset 0 to 12 cycles after the fabric
+       saw the acknowledge of a read)
+     - passes (bench at 0f8e0a7 with the changed bench)
+   * - T2
+     - medium
+     - ``rst_n`` had no minimum low time. With ``clk`` stopped for the
+       whole pulse no core register is reset while CORE_RESET sets, and a
+       2 ns pulse between two ``hclk`` edges clears the core while the
+       fabric sees nothing.
+     - The interface now requires ``rst_n`` low for at least 12 ns with
+       ``clk`` running, which spans 12 edges of ``clk`` and three of
+       ``hclk``.
+     - ``test=reset_minimum`` (12 ns at eight phases against ``hclk``,
+       with and without a command pending), and a bench monitor that fails
+       any shorter ``rst_n`` pulse
+     - fixed in the interface; passes
+   * - T3
+     - high
+     - After a core reset the tiles adapted at once with ERR_LAG = 0.
+       With traffic going on and an equalizer latency of 10 cycles, taps
+       20 to 23 adapted on the echo of taps 0 to 3 and could saturate in
+       about 16 us, before software had configured anything.
+     - FREEZE resets to 1 in every tile. Software writes ERR_LAG and STEP
+       and then clears FREEZE, and freezes every tile before it changes
+       ERR_LAG.
+     - ``test=core_reset`` (2,000 cycles of traffic and error signs after
+       a core reset, output equal to the ADC input and every word at its
+       reset value) and ``test=reset_minimum``; model test of frozen tiles
+       after reset
+     - fixed in the RTL (d69260d); passes
+   * - T4
+     - medium
+     - The first accepted cycle after ``rst_n`` rises cannot be one fixed
+       number, because ``rst_n`` can rise inside the setup window of the
+       first synchronizer flop. A front end that sends its first samples
+       at the stated edge can lose them.
+     - Edges 1 to 6 are ignored, edge 7 can go either way and nothing
+       valid may be sent there, and edges from 8 on are accepted. The
+       bench releases and asserts ``rst_n`` just before or just after a
+       ``clk`` edge at random.
+     - every run; edge 7 carries nothing valid and a sample at edge 8
+       must come out
+     - fixed in the interface; passes, with both outcomes seen over the
+       seeds
+
 Changes after the review
 ------------------------
 

@@ -103,9 +103,11 @@ module xtc_tb;
   end
 
   // hclk phase chosen so that its edges never meet those of clk at 1 ns
+  localparam real HCLK_NS = 4.0;
+
   initial begin
     #1.37;
-    forever #2.0 hclk = ~hclk;
+    forever #(HCLK_NS / 2.0) hclk = ~hclk;
   end
 
   initial begin
@@ -156,6 +158,15 @@ module xtc_tb;
   int     latency_seen = -1;
   longint latency_inputs = 0;
   longint latency_outputs = 0;
+  bit     adc_history_valid [64];
+  bit     aligned_check = 0;
+  longint aligned_outputs = 0;
+
+  // core reset edges as the model counts them; edge 1 is the one that rst_n moves next to
+  longint      reset_edge = -1;
+  longint      quiet_edge = -1;
+  logic [79:0] probe_adc;
+  int          probe_count = 0;
 
   function automatic logic [3:0] next_code();
     case (tx_pattern)
@@ -164,6 +175,13 @@ module xtc_tb;
       PATTERN_EXTREME: return ($urandom_range(3, 0) == 0) ? 4'($urandom) : ($urandom_range(1, 0) ? 4'h7 : 4'h8);
       default: return 4'($urandom);
     endcase
+  endfunction
+
+  // the output with every coefficient at 0: each sample times 4
+  function automatic logic [95:0] expand_adc(logic [79:0] adc);
+    logic [95:0] data;
+    for (int s = 0; s < samples_count; s++) data[12 * s +: 12] = {adc[10 * s +: 10], 2'b00};
+    return data;
   endfunction
 
   function automatic bit chance(int percent);
@@ -200,6 +218,28 @@ module xtc_tb;
       if (out_valid) count_valid++;
     end
 
+    // the sample sent at edge 8 after a release must come out
+    if (quiet_edge >= 0 && u_model.edge_count == quiet_edge + 9) begin
+      probe_count++;
+      if (out_valid !== 1'b1)
+        fail($sformatf("sample sent at edge 8 after rst_n rose at edge %0d did not come out", reset_edge));
+      else if (out_data !== expand_adc(probe_adc))
+        fail($sformatf("sample sent at edge 8 after the release: out_data %h, sent %h", out_data, probe_adc));
+    end
+
+    // with every coefficient at 0 the output is the ADC input of nine cycles before, times 4
+    if (aligned_check) begin
+      lag_slot = int'((cycle + 64 - 9) % 64);
+      if (out_valid !== adc_history_valid[lag_slot])
+        fail($sformatf("out_valid %b, adc_valid nine cycles before was %b", out_valid, adc_history_valid[lag_slot]));
+      else if (out_valid) begin
+        aligned_outputs++;
+        if (out_data !== expand_adc(drive_adc_history[lag_slot]))
+          fail($sformatf("out_data %h with zero coefficients, ADC input nine cycles before was %h", out_data,
+                         drive_adc_history[lag_slot]));
+      end
+    end
+
     if (stats_on && out_valid === 1'b1) begin
       for (int s = 0; s < samples_count; s++) begin
         out_sample = int'($signed(out_data[12 * s +: 12])) - 4 * far_history[int'((cycle + 247) % 256)][s];
@@ -232,7 +272,10 @@ module xtc_tb;
     for (int a = 0; a < pairs_count; a++)
       for (int j = 0; j < 2 * TAPS - 2; j++) level_history[a][j] = level_history[a][j + 2];
 
+    // nothing valid at edge 7 after a release, a valid sample at edge 8
     tx_valid = (force_valid > 0) || chance(tx_percent);
+    if (u_model.edge_count + 1 == quiet_edge) tx_valid = 1'b0;
+    if (u_model.edge_count + 1 == quiet_edge + 1) tx_valid = 1'b1;
     for (int a = 0; a < pairs_count; a++) begin
       for (int f = 0; f < phases_count; f++) begin
         code = next_code();
@@ -242,6 +285,8 @@ module xtc_tb;
     end
 
     adc_valid = (force_valid > 0) || chance(adc_percent);
+    if (u_model.edge_count + 1 == quiet_edge) adc_valid = 1'b0;
+    if (u_model.edge_count + 1 == quiet_edge + 1) adc_valid = 1'b1;
     if (channel_on) begin
       for (int s = 0; s < samples_count; s++) begin
         far_history[slot][s] = 4 * line_level(4'($urandom));
@@ -251,11 +296,14 @@ module xtc_tb;
       adc_data = 80'({$urandom, $urandom, $urandom});
       for (int s = 0; s < samples_count; s++) far_history[slot][s] = 0;
     end
+    if (u_model.edge_count + 1 == quiet_edge + 1) probe_adc = adc_data;
     drive_valid_history[int'(cycle % 64)] = latency_drive && adc_valid;
     drive_adc_history[int'(cycle % 64)] = adc_data;
+    adc_history_valid[int'(cycle % 64)] = adc_valid;
     if (latency_drive && adc_valid) latency_inputs++;
 
     err_valid = (adapt_hold == 0) && ((force_valid > 0 && err_percent > 0) || chance(err_percent));
+    if (u_model.edge_count + 1 == quiet_edge) err_valid = 1'b0;
     if (err_valid) last_error_cycle = cycle;
     if (closed_loop) begin
       lag_slot = int'((cycle + 256 - loop_lag) % 256);
@@ -285,28 +333,101 @@ module xtc_tb;
     err_negative_percent = negative;
   endtask
 
-  // rst_n moves a tenth of a period after a falling edge, away from the sampling edge
-  task automatic core_reset_assert();
-    if (clk_run) begin
-      @(negedge clk);
-      #(period_ns * 0.1);
+  function automatic int reset_low_edges();
+    int edges;
+    edges = int'($ceil(12.0 / period_ns));
+    return edges > 12 ? edges : 12;
+  endfunction
+
+  // rst_n moves 1 ps before or after a rising edge of clk, chosen at random,
+  // so that edge 7 after the move can go either way
+  task automatic edge_position(output bit early, output longint position);
+    early = 1'($urandom);
+    @(negedge clk);
+    if (early) begin
+      #(period_ns / 2.0 - 0.001);
+      position = u_model.edge_count + 1;
+    end else begin
+      @(posedge clk);
+      #0.001;
+      position = u_model.edge_count;
     end
+  endtask
+
+  function automatic void note_reset(bit level, bit early);
+    string move;
+    string side;
+    move = level ? "rises" : "falls";
+    side = early ? "before" : "after";
+    $display("rst_n %s 1 ps %s edge %0d", move, side, reset_edge);
+  endfunction
+
+  task automatic core_reset_assert();
+    bit early;
+    edge_position(early, reset_edge);
     rst_n = 1'b0;
+    u_model.either_edge = reset_edge + 6;
+    note_reset(1'b0, early);
   endtask
 
   task automatic core_reset_release();
-    if (clk_run) begin
-      @(negedge clk);
-      #(period_ns * 0.1);
-    end
+    bit early;
+    edge_position(early, reset_edge);
     rst_n = 1'b1;
+    quiet_edge = reset_edge + 6;
+    note_reset(1'b1, early);
   endtask
 
+  // Called 1 ps before or after a rising edge of clk. rst_n stays low for
+  // exactly the minimum time, so it rises on the same side of a later edge.
+  task automatic core_reset_exact(bit early);
+    reset_edge = early ? u_model.edge_count + 1 : u_model.edge_count;
+    rst_n = 1'b0;
+    u_model.either_edge = reset_edge + 6;
+    note_reset(1'b0, early);
+    #(reset_low_edges() * period_ns);
+    rst_n = 1'b1;
+    reset_edge += reset_low_edges();
+    quiet_edge = reset_edge + 6;
+    note_reset(1'b1, early);
+  endtask
+
+  task automatic core_reset_minimum();
+    bit early;
+    longint position;
+    edge_position(early, position);
+    core_reset_exact(early);
+  endtask
+
+  task automatic wait_edge(longint last);
+    while (u_model.edge_count < last) @(negedge clk);
+  endtask
+
+  // one edge more than the minimum, which covers a fall just after an edge
+  // and a rise just before one
   task automatic core_reset_pulse(int cycles);
+    int width;
+    width = cycles > reset_low_edges() ? cycles : reset_low_edges() + 1;
     core_reset_assert();
-    wait_clk(cycles - 1);
+    wait_edge(reset_edge + width - 2);
     core_reset_release();
   endtask
+
+  // every pulse of rst_n keeps to the minimum width with clk running
+  realtime reset_fall_time = 0.0;
+  int      reset_low_count = 0;
+
+  always @(posedge clk) if (rst_n === 1'b0) reset_low_count++;
+
+  always @(negedge rst_n) begin
+    reset_fall_time = $realtime;
+    reset_low_count = 0;
+  end
+
+  always @(posedge rst_n) begin
+    if ($realtime - reset_fall_time < 12.0 - 0.0005 || reset_low_count < 12)
+      fail($sformatf("bench: rst_n low for %0.3f ns and %0d edges of clk", $realtime - reset_fall_time, reset_low_count));
+  end
 
   // mailbox
   bit expect_core_reset = 0;
@@ -409,9 +530,98 @@ module xtc_tb;
     end
   endtask
 
+  // a read for the bulk read-back, with the status and the read data
+  // fetched back to back
+  int readback_wait = 6;
+
+  task automatic quick_read(int target, int addr, output logic [15:0] value);
+    int id;
+    int status_id;
+    int data_id;
+    ahb_result result;
+    ahb_result status;
+    ahb_result data;
+    u_ahb.issue(u_ahb.word(1'b1, MB_CMD, command_word(target, addr, 0), RESPONSE_OKAY), id);
+    u_ahb.await(id, result);
+    wait_hclk(readback_wait);
+    forever begin
+      u_ahb.issue(u_ahb.word(1'b0, MB_STATUS, '0, RESPONSE_OKAY), status_id);
+      u_ahb.issue(u_ahb.word(1'b0, MB_RDATA, '0, RESPONSE_OKAY), data_id);
+      u_ahb.await(status_id, status);
+      u_ahb.await(data_id, data);
+      if (!status.rdata[STATUS_BUSY]) break;
+      if (u_ahb.cycle_count - result.cycle > busy_limit()) begin
+        fail($sformatf("mailbox still BUSY %0d hclk cycles after the command", u_ahb.cycle_count - result.cycle));
+        break;
+      end
+    end
+    if (u_ahb.cycle_count - result.cycle > busy_longest) busy_longest = u_ahb.cycle_count - result.cycle;
+    if (status.rdata !== status_word(0, 1, 0, 0, expect_core_reset))
+      fail($sformatf("read of target %0d address %0d ended with MB_STATUS %h", target, addr, status.rdata));
+    if (data.rdata[31:16] !== '0) fail($sformatf("MB_RDATA %h has bits above 15", data.rdata));
+    value = data.rdata[15:0];
+  endtask
+
+  function automatic logic [15:0] reset_value(int target, int addr);
+    if (target < TILES && addr == CONTROL_ADDR) return 16'h0014;
+    return 16'h0000;
+  endfunction
+
+  // words for the next read-back, as 32 * target + address
+  int readback_words [$];
+  real readback_period = 8.0;
+
+  function automatic void add_word(int target, int addr);
+    readback_words.push_back(32 * target + addr);
+  endfunction
+
+  function automatic void add_everything();
+    for (int t = 0; t < tiles_count; t++) begin
+      for (int k = 0; k < taps_count; k++) add_word(t, k);
+      add_word(t, CONTROL_ADDR);
+    end
+    add_word(LAG_TARGET, 0);
+  endfunction
+
+  // The listed words, against the model or against the reset values, with
+  // traffic stopped. clk is slowed, because a command then costs fewer core
+  // cycles, and core cycles are what the simulator spends its time on.
+  task automatic read_words(bit reset_values);
+    logic [15:0] value;
+    logic [15:0] expected;
+    real base_period;
+    int traffic_kept [4];
+    int errors_before;
+    int target;
+    int addr;
+    traffic_kept = '{tx_percent, adc_percent, err_percent, err_negative_percent};
+    errors_before = error_count;
+    traffic(0, 0, 0);
+    wait_clk(12);
+    base_period = period_ns;
+    period_ns = readback_period;
+    foreach (readback_words[i]) begin
+      target = readback_words[i] / 32;
+      addr = readback_words[i] % 32;
+      quick_read(target, addr, value);
+      expected = reset_values ? reset_value(target, addr) : u_model.config_value(target, addr);
+      if (value !== expected)
+        fail($sformatf("read-back: target %0d address %0d reads %h, expected %h", target, addr, value, expected));
+    end
+    period_ns = base_period;
+    wait_clk(4);
+    traffic(traffic_kept[0], traffic_kept[1], traffic_kept[2], traffic_kept[3]);
+    if (error_count == errors_before) $display("read-back of %0d words passed", readback_words.size());
+    readback_words.delete();
+  endtask
+
   // one process runs the mailbox commands, so that their long bodies are
   // compiled once rather than at every call
-  bit          request_write;
+  localparam int REQUEST_READ = 0;
+  localparam int REQUEST_WRITE = 1;
+  localparam int REQUEST_WORDS = 2;
+
+  int          request_kind;
   int          request_target;
   int          request_addr;
   logic [15:0] request_value;
@@ -419,13 +629,23 @@ module xtc_tb;
 
   initial forever begin
     wait (request_pending);
-    if (request_write) serve_write(request_target, request_addr, request_value);
-    else serve_read(request_target, request_addr, request_value);
+    case (request_kind)
+      REQUEST_WRITE: serve_write(request_target, request_addr, request_value);
+      REQUEST_WORDS: read_words(request_value[0]);
+      default: serve_read(request_target, request_addr, request_value);
+    endcase
     request_pending = 0;
   end
 
+  task automatic check_words(bit reset_values = 0);
+    request_kind = REQUEST_WORDS;
+    request_value = 16'(reset_values);
+    request_pending = 1;
+    wait (!request_pending);
+  endtask
+
   task automatic config_write(int target, int addr, logic [15:0] value);
-    request_write = 1;
+    request_kind = REQUEST_WRITE;
     request_target = target;
     request_addr = addr;
     request_value = value;
@@ -434,7 +654,7 @@ module xtc_tb;
   endtask
 
   task automatic config_read(int target, int addr, output logic [15:0] value);
-    request_write = 0;
+    request_kind = REQUEST_READ;
     request_target = target;
     request_addr = addr;
     request_pending = 1;
@@ -480,12 +700,13 @@ module xtc_tb;
     u_ahb.check_read(MB_STATUS, status);
   endtask
 
-  // a short core reset can go unseen by the fabric
+  // a pulse of the minimum width is always seen by the fabric
   task automatic settle_core_reset();
     logic [31:0] status;
     wait_core_ready();
     read_status(status);
-    if (status[STATUS_CORE_RESET]) clear_core_reset();
+    if (!status[STATUS_CORE_RESET]) fail($sformatf("MB_STATUS %h after a core reset, CORE_RESET clear", status));
+    clear_core_reset();
   endtask
 
   // fabric reset released with a write and a read in its first cycle
@@ -515,6 +736,12 @@ module xtc_tb;
     clear_core_reset();
   endtask
 
+  // software's bring-up after a core reset: ERR_LAG, then STEP with FREEZE cleared
+  task automatic configure(int lag, int step_value);
+    config_write(LAG_TARGET, 0, 16'(lag));
+    set_all_steps(step_value);
+  endtask
+
   task automatic read_back_tile(int target);
     for (int k = 0; k < taps_count; k++) config_check(target, k);
     config_check(target, CONTROL_ADDR);
@@ -524,6 +751,7 @@ module xtc_tb;
     u_ahb.drain();
     wait_clk(20);
     if (u_model.reset_seen == 0) fail("the core reset never acted");
+    if (quiet_edge >= 0 && probe_count == 0) fail("no sample was sent at edge 8 after a release");
     if (busy_longest > 0) $display("FIGURE mailbox_busy_hclk %0d", busy_longest);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", error_count);
@@ -534,8 +762,7 @@ module xtc_tb;
     realtime window_start;
     start_up();
     traffic(100, 100, 0);
-    set_all_steps(6);
-    config_write(LAG_TARGET, 0, 16'd7);
+    configure(7, 6);
     traffic(100, 100, 100);
     wait_clk(300);
 
@@ -575,6 +802,7 @@ module xtc_tb;
     if (latency_seen > 0) $display("FIGURE latency_cycles %0d", latency_seen);
 
     // the same latency with taps, updates and gaps, held by the model
+    configure(0, 4);
     for (int v = 0; v < pairs_count; v++)
       for (int k = 0; k < 2; k++) config_write(4 * v + (v + k) % PAIRS, k * 7 + v, random_coefficient(600));
     traffic(90, 80, 100);
@@ -590,7 +818,7 @@ module xtc_tb;
     int worst;
     start_up();
     $readmemh("tests/cases/channel.hex", channel);
-    config_write(LAG_TARGET, 0, 16'd3);
+    configure(3, 4);
     loop_lag = 3;
     channel_on = 1;
     closed_loop = 1;
@@ -605,7 +833,7 @@ module xtc_tb;
     stats_on = 0;
     initial_power = stats_square / real'(stats_samples);
 
-    // STEP 4 from reset, then 2
+    // STEP 4, then 2
     traffic(100, 100, 100);
     wait_clk(1200);
     set_all_steps(2);
@@ -871,12 +1099,14 @@ module xtc_tb;
     logic [31:0] command_kept;
     logic [31:0] rdata_kept;
     logic [15:0] value;
+    longint released;
+    int fall_edge;
     start_up();
     traffic(100, 100, 0);
+    config_write(LAG_TARGET, 0, 16'd13);
+    for (int t = 0; t < tiles_count; t++) config_write(t, CONTROL_ADDR, 16'({t % 5 == 2, 4'(1 + t % 7)}));
     load_random_config();
     for (int k = 0; k < 4; k++) config_write(12, k * 7, random_coefficient(1000));
-    for (int t = 0; t < tiles_count; t++) config_write(t, CONTROL_ADDR, 16'({t % 5 == 2, 4'(1 + t % 7)}));
-    config_write(LAG_TARGET, 0, 16'd13);
     config_read(12, 5, value);
     u_ahb.write(MB_WDATA, 32'h0000_beef);
     wdata_kept = 32'h0000_beef;
@@ -886,9 +1116,16 @@ module xtc_tb;
     traffic(100, 100, 100, 30);
     wait_clk(300);
 
-    // core reset alone, traffic and errors going on
+    // core reset alone, traffic and errors going on; out_valid falls at edge 7 or 8
     core_reset_assert();
-    wait_hclk(6);
+    fall_edge = 0;
+    for (int j = 0; j < 10; j++) begin
+      @(negedge clk);
+      if (out_valid === 1'b0 && fall_edge == 0) fall_edge = int'(u_model.edge_count - reset_edge) + 1;
+    end
+    $display("FIGURE reset_fall_edge %0d", fall_edge);
+    if (fall_edge != 7 && fall_edge != 8) fail($sformatf("out_valid fell at edge %0d after rst_n fell", fall_edge));
+    wait_hclk(4);
     read_status(status);
     if (status !== status_word(0, 1, 0, 1, 1)) fail($sformatf("MB_STATUS %h in a core reset", status));
     ahb_expect(1'b1, MB_CMD, 3'b010, RESPONSE_ERROR, command_word(3, 3, 1));
@@ -898,8 +1135,10 @@ module xtc_tb;
     wait_clk(60);
     force_valid++;
     core_reset_release();
+    released = u_model.edge_count;
     wait_clk(30);
     force_valid--;
+    aligned_check = 1;
     expect_core_reset = 1;
     wait_core_ready();
     u_ahb.check_read(MB_STATUS, status_word(0, 1, 0, 0, 1));
@@ -908,14 +1147,13 @@ module xtc_tb;
     u_ahb.check_read(MB_RDATA, rdata_kept);
     clear_core_reset();
 
-    // reset values, read with updates stopped
-    wait_clk(200);
-    traffic(100, 100, 0);
-    wait_clk(10);
-    for (int t = 0; t < tiles_count; t++) config_check(t, CONTROL_ADDR);
-    config_check(LAG_TARGET, 0);
-    for (int k = 0; k < 4; k++) config_check(12, k * 7);
-    for (int t = 0; t < tiles_count; t += 4) config_check(t, $urandom_range(TAPS - 1, 0));
+    // frozen after reset: errors go on, nothing is configured, the output is the ADC input
+    wait_edge(released + 2000);
+    aligned_check = 0;
+    $display("FIGURE frozen_outputs %0d", aligned_outputs);
+    if (aligned_outputs < 1500) fail($sformatf("only %0d outputs checked while frozen", aligned_outputs));
+    add_everything();
+    check_words(1);
 
     // a second reset with the errors biased the other way and ERR_LAG at its largest
     config_write(LAG_TARGET, 0, 16'd31);
@@ -935,13 +1173,37 @@ module xtc_tb;
 
   task automatic run_fabric_reset();
     logic [31:0] status;
-    logic [15:0] value;
-    logic [15:0] previous;
+    real base_period;
     int id;
     ahb_result result;
     start_up();
     traffic(100, 100, 0);
     load_random_config();
+    config_write(LAG_TARGET, 0, 16'd5);
+
+    // commands in flight, hresetn falling 1 to 8 hclk edges after the command is taken
+    traffic(100, 100, 100);
+    for (int kind = 0; kind < 3; kind++)
+      foreach (fabric_delays[i]) fabric_race(kind, fabric_delays[i]);
+    $display("FIGURE fabric_race_landed %0d", fabric_landed);
+    $display("FIGURE fabric_race_dropped %0d", fabric_dropped);
+
+    // At 1 GHz the core has taken every command before hresetn falls. With
+    // clk at 40 ns the fall can come first, so both outcomes are reached.
+    fabric_landed = 0;
+    fabric_dropped = 0;
+    base_period = period_ns;
+    wait_clk(2);
+    period_ns = 40.0;
+    foreach (fabric_delays[i]) fabric_race(0, fabric_delays[i]);
+    period_ns = base_period;
+    wait_clk(2);
+    $display("FIGURE fabric_race_slow_landed %0d", fabric_landed);
+    $display("FIGURE fabric_race_slow_dropped %0d", fabric_dropped);
+    add_everything();
+    check_words();
+
+    traffic(100, 100, 0);
     for (int t = 0; t < tiles_count; t++) config_write(t, CONTROL_ADDR, 16'(3 + t % 4));
     config_write(LAG_TARGET, 0, 16'd9);
     config_check(7, 3);
@@ -968,32 +1230,89 @@ module xtc_tb;
     config_check(LAG_TARGET, 0);
     config_check(7, 3);
     for (int t = 1; t < tiles_count; t += 3) config_check(t, $urandom_range(TAPS - 1, 0));
+  endtask
 
-    // a command in flight at a fabric reset may be executed or not
-    adapt_hold++;
-    while (cycle - last_error_cycle < 8) @(negedge clk);
-    previous = 16'(u_model.coef[9][4]);
-    u_model.mask_row(2, 1);
-    u_ahb.issue(u_ahb.word(1'b1, MB_WDATA, 32'h0000_4c4c, RESPONSE_OKAY), id);
-    u_ahb.issue(u_ahb.word(1'b1, MB_CMD, command_word(9, 4, 1), RESPONSE_OKAY), id);
+  int fabric_delays [6] = '{1, 2, 3, 4, 6, 8};
+  int fabric_landed = 0;
+  int fabric_dropped = 0;
+
+  // Every tile is frozen, so the words stay as written while the error
+  // signs run, and the model can hold both outcomes until the read.
+  task automatic fabric_race(int kind, int delay);
+    logic [31:0] status;
+    logic [15:0] value;
+    logic [15:0] previous;
+    logic [15:0] written;
+    logic [15:0] seen;
+    int target;
+    int addr;
+    int id;
+    realtime taken;
+    ahb_result result;
+    case (kind)
+      0: begin
+        // a loaded coefficient, so that a write of the wrong data shows
+        do begin
+          target = $urandom_range(TILES - 1, 0);
+          addr = $urandom_range(TAPS - 1, 0);
+        end while (u_model.coef[target][addr] == 0);
+        do value = random_coefficient(2000);
+        while (value == 16'(u_model.coef[target][addr]));
+      end
+      1: begin
+        target = $urandom_range(TILES - 1, 0);
+        addr = CONTROL_ADDR;
+        value = 16'({1'b1, 4'(u_model.step[target] + 1 + delay)});
+      end
+      default: begin
+        target = LAG_TARGET;
+        addr = 0;
+        value = 16'((u_model.err_lag + 1 + delay) % 32);
+      end
+    endcase
+    previous = u_model.config_value(target, addr);
+    u_model.config_write(target, addr, value);
+    written = u_model.config_value(target, addr);
+    u_model.config_write(target, addr, previous);
+    if (kind == 0) u_model.mask_row(target / 4, 1);
+
+    u_ahb.issue(u_ahb.word(1'b1, MB_WDATA, {16'($urandom), value}, RESPONSE_OKAY), id);
+    u_ahb.issue(u_ahb.word(1'b1, MB_CMD, command_word(target, addr, 1), RESPONSE_OKAY), id);
     u_ahb.await(id, result);
+    taken = $realtime;
+    wait_hclk(delay - 1);
     u_ahb.reset_request = 1;
-    wait_hclk(3);
-    release_fabric(32'h0000_0001);
+    do @(posedge hclk);
+    while (hresetn !== 1'b0);
+    if (int'(($realtime - taken) / HCLK_NS) != delay)
+      fail($sformatf("bench: hresetn sampled low %0.1f ns after the command, not %0d hclk edges", $realtime - taken, delay));
+    wait_hclk(1);
+    release_fabric(32'($urandom));
     poll_idle(u_ahb.cycle_count, status);
-    if (status !== 32'h0) fail($sformatf("MB_STATUS %h after a fabric reset with a command in flight", status));
-    u_ahb.write(MB_CMD, command_word(9, 4, 0));
-    poll_idle(u_ahb.cycle_count, status);
-    u_ahb.read(MB_RDATA, status);
-    value = status[15:0];
-    if (value !== previous && value !== 16'h4c4c)
-      fail($sformatf("coefficient reads %h after a fabric reset, neither %h nor 4c4c", value, previous));
-    u_model.config_write(9, 4, value);
+    if (status !== 32'h0)
+      fail($sformatf("MB_STATUS %h after a fabric reset %0d hclk edges after a command", status, delay));
+
+    // with clk slowed, a command cut short can still run after BUSY clears
+    wait_clk(16);
+
+    // the word holds its old value or the written one, and its neighbours are untouched
+    mailbox(target, addr, 0, 16'h0, seen, status);
+    if (seen === written) fabric_landed++;
+    else if (seen === previous) fabric_dropped++;
+    else fail($sformatf("target %0d address %0d reads %h after a fabric reset %0d edges after the command, neither %h nor %h",
+                        target, addr, seen, delay, previous, written));
+    u_model.config_write(target, addr, seen);
     wait_clk(14);
-    u_model.mask_row(2, 0);
-    adapt_hold--;
-    wait_clk(200);
-    config_check(9, 4);
+    if (kind == 0) u_model.mask_row(target / 4, 0);
+    add_word(target, addr);
+    if (target < TILES) begin
+      if (addr > 0) add_word(target, addr - 1);
+      if (addr + 1 < TAPS) add_word(target, addr + 1);
+      add_word(target, CONTROL_ADDR);
+      add_word(target ^ 1, addr);
+    end
+    add_word(LAG_TARGET, 0);
+    check_words();
   endtask
 
   int race_done = 0;
@@ -1036,10 +1355,77 @@ module xtc_tb;
     config_check(target, tap);
   endtask
 
+  int read_done = 0;
+  int read_aborted = 0;
+  int read_load_index = -1;
+
+  // MB_RDATA is read back to back after the command. Read j shows the value
+  // loaded at edge j of hclk after the command was taken, which is where the
+  // fabric saw the acknowledge. The first read finds that edge, and the
+  // others put the reset a given number of clk cycles after it.
+  task automatic read_race(int offset);
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [15:0] value;
+    int target;
+    int tap;
+    int id;
+    int reads [16];
+    int load_index;
+    ahb_request request;
+    ahb_result result;
+    ahb_result data_result;
+    target = $urandom_range(TILES - 1, 0);
+    tap = $urandom_range(TAPS - 1, 0);
+    u_ahb.read(MB_RDATA, data);
+    do value = random_coefficient(2000);
+    while (value == data[15:0]);
+    config_write(target, tap, value);
+
+    u_ahb.issue(u_ahb.word(1'b1, MB_CMD, command_word(target, tap, 0), RESPONSE_OKAY), id);
+    request = u_ahb.word(1'b0, MB_RDATA, '0, RESPONSE_OKAY);
+    foreach (reads[i]) u_ahb.issue(request, reads[i]);
+    u_ahb.await(id, result);
+    if (offset >= 0) begin
+      #(HCLK_NS * read_load_index);
+      wait_clk(offset);
+      core_reset_minimum();
+    end
+    load_index = -1;
+    foreach (reads[i]) begin
+      u_ahb.await(reads[i], data_result);
+      if (load_index < 0 && data_result.rdata[15:0] === value) load_index = i;
+    end
+    if (offset < 0) begin
+      read_load_index = load_index;
+      $display("FIGURE read_load_hclk %0d", load_index);
+      if (load_index < 0) fail($sformatf("MB_RDATA never showed %h after the read command", value));
+      poll_idle(result.cycle, status);
+      return;
+    end
+    if (load_index != read_load_index)
+      fail($sformatf("MB_RDATA loaded at hclk edge %0d after the command, %0d before", load_index, read_load_index));
+
+    poll_idle(result.cycle, status, 60);
+    if (status[STATUS_DONE] == status[STATUS_ABORTED])
+      fail($sformatf("MB_STATUS %h after a core reset %0d cycles after the acknowledge", status, offset));
+    if (status[STATUS_ABORTED] && !status[STATUS_CORE_RESET])
+      fail($sformatf("MB_STATUS %h: ABORTED without CORE_RESET", status));
+    if (status[STATUS_DONE]) begin
+      read_done++;
+      u_ahb.check_read(MB_RDATA, {16'h0, value});
+    end else begin
+      read_aborted++;
+    end
+    wait_clk(10);
+    settle_core_reset();
+    config_check(target, tap);
+  endtask
+
   task automatic run_reset_race();
     logic [31:0] status;
     int delays [12] = '{0, 1, 2, 3, 4, 5, 7, 9, 12, 16, 24, 40};
-    int widths [12] = '{1, 2, 3, 1, 5, 2, 8, 3, 13, 1, 40, 2};
+    int widths [12] = '{13, 14, 15, 13, 17, 14, 20, 15, 25, 13, 52, 14};
     start_up(1);
 
     // clk stopped, rst_n low and AHB active
@@ -1061,15 +1447,22 @@ module xtc_tb;
     // pulses of several widths and phases against a pending command
     traffic(100, 100, 0);
     foreach (delays[i]) race_case(delays[i], widths[i], 1);
-    race_case(3, 1, 0);
-    race_case(5, 2, 0);
+    race_case(3, 13, 0);
+    race_case(5, 14, 0);
     $display("FIGURE race_done %0d", race_done);
     $display("FIGURE race_aborted %0d", race_aborted);
 
-    // clk stopped again with rst_n low
+    // a read that the fabric has just seen acknowledged, then a core reset
+    traffic(100, 100, 100);
+    for (int offset = -1; offset <= 12; offset++) read_race(offset);
+    $display("FIGURE read_race_done %0d", read_done);
+    $display("FIGURE read_race_aborted %0d", read_aborted);
+    traffic(100, 100, 0);
+
+    // clk stopped again with rst_n low, after the minimum low time
     wait_clk(5);
     core_reset_assert();
-    wait_clk(2);
+    wait_edge(reset_edge + reset_low_edges());
     clk_run = 0;
     wait_hclk(5);
     read_status(status);
@@ -1085,6 +1478,80 @@ module xtc_tb;
     config_write(6, 6, 16'h1230);
     config_check(6, 6);
     wait_clk(50);
+  endtask
+
+  int minimum_aborted = 0;
+
+  // rst_n low for exactly the minimum time, starting at a given offset from
+  // a rising edge of hclk, with or without a command taken at that edge
+  task automatic minimum_case(real offset, bit early, bit pending);
+    logic [31:0] status;
+    int tiles [2];
+    int taps [2];
+    int target;
+    int tap;
+    int id;
+    ahb_result result;
+    foreach (tiles[i]) begin
+      tiles[i] = $urandom_range(TILES - 1, 0);
+      taps[i] = $urandom_range(TAPS - 1, 0);
+      config_write(tiles[i], taps[i], random_coefficient(2000) | 16'h0109);
+    end
+    config_write(tiles[0], CONTROL_ADDR, 16'(1 + $urandom_range(14, 0)));
+    config_write(LAG_TARGET, 0, 16'($urandom_range(31, 1)));
+    target = $urandom_range(TILES - 1, 0);
+    tap = $urandom_range(TAPS - 1, 0);
+
+    // the write may land before the reset acts, so its row is not compared until the reset
+    if (pending) begin
+      u_model.mask_row(target / 4, 1);
+      u_ahb.issue(u_ahb.word(1'b1, MB_WDATA, {16'h0, random_coefficient(2000) | 16'h0101}, RESPONSE_OKAY), id);
+      u_ahb.issue(u_ahb.word(1'b1, MB_CMD, command_word(target, tap, 1), RESPONSE_OKAY), id);
+      u_ahb.await(id, result);
+    end else begin
+      wait_hclk(1);
+    end
+    #(offset);
+    if (pending) $display("rst_n falls %0.3f ns after the rising edge of hclk that took a command", offset);
+    else $display("rst_n falls %0.3f ns after a rising edge of hclk, no command pending", offset);
+    core_reset_exact(early);
+    if (pending) begin
+      poll_idle(result.cycle, status, 60);
+      if (status[STATUS_DONE] !== 1'b0 || status[STATUS_ABORTED] !== 1'b1 || status[STATUS_CORE_RESET] !== 1'b1)
+        fail($sformatf("MB_STATUS %h after a minimum core reset with a command pending, expected ABORTED", status));
+      else minimum_aborted++;
+    end
+    wait_clk(10);
+    settle_core_reset();
+    if (pending) u_model.mask_row(target / 4, 0);
+
+    foreach (tiles[i]) begin
+      add_word(tiles[i], taps[i]);
+      add_word(tiles[i], CONTROL_ADDR);
+    end
+    for (int k = 3; k < taps_count; k += 8) add_word(tiles[0], k);
+    add_word(target, tap);
+    add_word(target, CONTROL_ADDR);
+    add_word($urandom_range(TILES - 1, 0), $urandom_range(TAPS - 1, 0));
+    add_word(LAG_TARGET, 0);
+    check_words(1);
+  endtask
+
+  task automatic run_reset_minimum();
+    realtime start;
+    real lead;
+    start_up();
+    traffic(100, 100, 100);
+
+    // the four rising edges of clk within one hclk period, each 1 ps before and after
+    @(posedge hclk);
+    start = $realtime;
+    @(posedge clk);
+    lead = $realtime - start;
+    for (int pending = 0; pending < 2; pending++)
+      for (int phase = 0; phase < 8; phase++)
+        minimum_case(lead + (phase / 2) * period_ns + ((phase % 2 == 0) ? -0.001 : 0.001), phase % 2 == 0, pending);
+    $display("FIGURE minimum_aborted %0d", minimum_aborted);
   endtask
 
   function automatic bit same_coefficients(int snapshot [TILES][TAPS]);
@@ -1127,7 +1594,8 @@ module xtc_tb;
     start_up();
     traffic(100, 100, 0);
     load_random_config();
-    for (int t = 0; t < tiles_count; t += 3) config_write(t, CONTROL_ADDR, 16'd6);
+    config_write(LAG_TARGET, 0, 16'd0);
+    for (int t = 0; t < tiles_count; t++) config_write(t, CONTROL_ADDR, (t % 3 == 0) ? 16'd6 : 16'd4);
 
     // random gaps with continuous transmission
     traffic(100, 50, 100);
@@ -1203,7 +1671,7 @@ module xtc_tb;
     config_check(2, 2);
 
     // ties: a lone coefficient of 8, 4, 12 or -8 in bits 15:4
-    core_reset_pulse(4);
+    core_reset_pulse(13);
     wait_clk(10);
     settle_core_reset();
     config_write(0, 0, 16'h0080);
@@ -1249,10 +1717,11 @@ module xtc_tb;
     for (int t = 1; t < tiles_count; t += 2) config_check(t, $urandom_range(TAPS - 1, 0));
     for (int k = 1; k < taps_count; k += 3) config_check(8, k);
 
-    // every ERR_LAG, all tiles adapting from the reset values
-    core_reset_pulse(4);
+    // every ERR_LAG, all tiles adapting from the reset coefficients
+    core_reset_pulse(13);
     wait_clk(10);
     settle_core_reset();
+    set_all_steps(4);
     traffic(100, 100, 100);
     for (int lag = 0; lag < 32; lag++) begin
       config_write(LAG_TARGET, 0, 16'(lag));
@@ -1278,7 +1747,7 @@ module xtc_tb;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     check_arithmetic();
     run_known = test_name inside {"workload", "latency", "converge", "ahb", "core_reset", "fabric_reset",
-                                  "reset_race", "tx_quiet", "gaps", "saturation", "freeze"};
+                                  "reset_race", "reset_minimum", "tx_quiet", "gaps", "saturation", "freeze"};
     if (!run_known) begin
       fail($sformatf("unknown test %s", test_name));
       $finish;
@@ -1292,6 +1761,7 @@ module xtc_tb;
   initial if (chosen("core_reset")) begin run_core_reset(); finish_run(); end
   initial if (chosen("fabric_reset")) begin run_fabric_reset(); finish_run(); end
   initial if (chosen("reset_race")) begin run_reset_race(); finish_run(); end
+  initial if (chosen("reset_minimum")) begin run_reset_minimum(); finish_run(); end
   initial if (chosen("tx_quiet")) begin run_tx_quiet(); finish_run(); end
   initial if (chosen("gaps")) begin run_gaps(); finish_run(); end
   initial if (chosen("saturation")) begin run_saturation(); finish_run(); end

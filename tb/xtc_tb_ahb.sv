@@ -88,34 +88,13 @@ module xtc_tb_ahb
     data_error_cycle = 1;
   endfunction
 
-  // drive 1 ns after the edge, sample just before the next one
+  // Sample at the rising edge, before the slave's registers move, and drive
+  // at the falling edge. Two steps per cycle keep the simulator's work low.
+  event recorded;
+
   always @(posedge hclk) begin
     ahb_result result;
     reset_sampled = !hresetn;
-    #1.0;
-    cycle_count++;
-    hresetn = !reset_request;
-    if (!address_busy && queue.size() > 0) begin
-      address_request = queue.pop_front();
-      address_busy = 1;
-    end
-    if (address_busy) begin
-      hsel = address_request.sel;
-      haddr = address_request.addr;
-      htrans = address_request.trans;
-      hwrite = address_request.write;
-      hsize = address_request.size;
-    end else begin
-      hsel = 1'b0;
-      haddr = 12'($urandom);
-      htrans = 2'($urandom);
-      hwrite = 1'($urandom);
-      hsize = 3'($urandom);
-    end
-    hwdata = (data_busy && data_request.write) ? data_request.wdata : $urandom;
-    other_wait = data_busy && data_wait_left > 0;
-    #2.5;
-    if (reset_sampled) reset_seen = 1;
     data_error_cycle = 0;
     if (reset_seen) begin
       if ($isunknown(hreadyout) || $isunknown(hresp) || $isunknown(hrdata))
@@ -142,6 +121,32 @@ module xtc_tb_ahb
       end
       address_busy = 0;
     end
+    if (reset_sampled) reset_seen = 1;
+    ->recorded;
+  end
+
+  always @(negedge hclk) begin
+    cycle_count++;
+    hresetn = !reset_request;
+    if (!address_busy && queue.size() > 0) begin
+      address_request = queue.pop_front();
+      address_busy = 1;
+    end
+    if (address_busy) begin
+      hsel = address_request.sel;
+      haddr = address_request.addr;
+      htrans = address_request.trans;
+      hwrite = address_request.write;
+      hsize = address_request.size;
+    end else begin
+      hsel = 1'b0;
+      haddr = 12'($urandom);
+      htrans = 2'($urandom);
+      hwrite = 1'($urandom);
+      hsize = 3'($urandom);
+    end
+    hwdata = (data_busy && data_request.write) ? data_request.wdata : $urandom;
+    other_wait = data_busy && data_wait_left > 0;
   end
 
   task automatic issue(ahb_request request, output int id);
@@ -151,7 +156,7 @@ module xtc_tb_ahb
   endtask
 
   task automatic await(int id, output ahb_result result);
-    while (!finished.exists(id)) @(posedge hclk);
+    while (!finished.exists(id)) @(recorded);
     result = finished[id];
     finished.delete(id);
   endtask
@@ -198,14 +203,14 @@ module xtc_tb_ahb
   endtask
 
   task automatic fabric_reset(int cycles);
-    while (!idle()) @(posedge hclk);
+    while (!idle()) @(recorded);
     reset_request = 1;
     repeat (cycles) @(posedge hclk);
     reset_request = 0;
   endtask
 
   task automatic drain();
-    while (!idle()) @(posedge hclk);
+    while (!idle()) @(recorded);
   endtask
 
 endmodule

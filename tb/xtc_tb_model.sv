@@ -39,6 +39,12 @@ module xtc_tb_model
   bit          exp_valid;
   logic [95:0] exp_data;
 
+  // edge 7 after rst_n falls may still process or may already be in reset
+  longint      either_edge = -1;
+  bit          either_now = 0;
+  bit          other_valid;
+  logic [95:0] other_data;
+
   bit check_enable = 1;
   int row_masked [PAIRS];
 
@@ -51,7 +57,7 @@ module xtc_tb_model
     for (int t = 0; t < tiles_count; t++) begin
       for (int k = 0; k < taps_count; k++) coef[t][k] = 0;
       step[t] = 4;
-      freeze[t] = 0;
+      freeze[t] = 1;
     end
     err_lag = 0;
     for (int h = 0; h < HISTORY; h++) begin
@@ -150,7 +156,18 @@ module xtc_tb_model
     end
   endfunction
 
-  // reset acts six edges after rst_n is first sampled low
+  function automatic void output_due(output bit valid, output logic [95:0] data);
+    valid = 0;
+    data = '0;
+    if (edge_count < 8 || !adc_ok[slot_index(edge_count - 8)]) return;
+    valid = 1;
+    for (int s = 0; s < samples_count; s++) data[12 * s +: 12] = 12'(expected[slot_index(edge_count - 8)][s]);
+  endfunction
+
+  // Reset acts six edges after rst_n is first sampled low, as the
+  // synchronizer and reset tree of the RTL do. The interface leaves one
+  // edge open at each end, so the bench sends nothing at edge 7 after a
+  // release and the comparison at edge 7 after an assertion takes either.
   always @(posedge clk) begin
     bit reset_acts;
     int slot;
@@ -158,6 +175,8 @@ module xtc_tb_model
     reset_history = {reset_history[4:0], rst_n};
     edge_count++;
     slot = slot_index(edge_count);
+    either_now = edge_count == either_edge;
+    if (either_now) output_due(other_valid, other_data);
     if (reset_acts) begin
       clear_core();
       reset_seen = 1;
@@ -173,23 +192,33 @@ module xtc_tb_model
       adc_ok[slot] = adc_valid;
       adc_word[slot] = adc_data;
       if (edge_count >= 2 && adc_ok[slot_index(edge_count - 2)]) compute_output(edge_count - 2);
-      exp_valid = 0;
-      exp_data = '0;
-      if (edge_count >= 8 && adc_ok[slot_index(edge_count - 8)]) begin
-        exp_valid = 1;
-        for (int s = 0; s < samples_count; s++) exp_data[12 * s +: 12] = 12'(expected[slot_index(edge_count - 8)][s]);
-      end
+      output_due(exp_valid, exp_data);
       if (err_valid) schedule_update(err_sign);
       else pending_ok[int'((edge_count + 4) % 8)] = 0;
+      if (either_now) begin
+        other_valid = 0;
+        other_data = '0;
+      end
     end
     if (watching && watch_values[$] != coef[watch_tile][watch_addr]) watch_values.push_back(coef[watch_tile][watch_addr]);
   end
+
+  function automatic bit output_matches(bit valid, logic [95:0] data);
+    if (out_valid !== valid) return 0;
+    for (int s = 0; s < samples_count; s++) begin
+      if (valid && row_masked[s / 2] > 0) continue;
+      if (out_data[12 * s +: 12] !== data[12 * s +: 12]) return 0;
+    end
+    return 1;
+  endfunction
 
   // compare in the middle of the cycle, after the outputs settle
   always @(negedge clk) begin
     if (reset_seen && check_enable) begin
       if ($isunknown(out_valid) || $isunknown(out_data)) begin
         fail($sformatf("out_valid or out_data unknown at edge %0d", edge_count));
+      end else if (either_now && output_matches(other_valid, other_data)) begin
+        // the other outcome of edge 7 after rst_n fell
       end else if (out_valid !== exp_valid) begin
         fail($sformatf("out_valid %0b, expected %0b at edge %0d", out_valid, exp_valid, edge_count));
       end else begin
