@@ -214,7 +214,7 @@ specification and the RTL and given a bench run.
        accepted write, at 1.0 GHz and with ``clk`` at 40 ns) and
        ``test=reset_race`` (a core reset 0 to 12 cycles after the fabric
        saw the acknowledge of a read)
-     - passes (bench at 0f8e0a7 with the changed bench)
+     - passes (bench at d6377b1)
    * - T2
      - medium
      - ``rst_n`` had no minimum low time. With ``clk`` stopped for the

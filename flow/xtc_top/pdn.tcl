@@ -31,13 +31,15 @@ lassign $floorplan(m9) width pitch offset spacing
 add_pdn_stripe -grid top -layer M9 -width $width -pitch $pitch -offset $offset -spacing $spacing
 
 # Cut pitches of 78 nm on V5 to V7 and 114 nm on V8 keep the via arrays to
-# the deck's cut spacing, which the default arrays break.
+# the deck's cut spacing, which the default arrays break. Seven rows keep
+# the stacks' M6 pads under the deck's 640 nm limit on M6 height, which a
+# stack under a 1 um M8 strap broke.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # tiles, from their M5 straps up to M8
 define_pdn_grid -name tile -macro -cells $floorplan(tile_master) -grid_over_boundary \
   -voltage_domains CORE -halo $floorplan(halo)
-add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
