@@ -578,6 +578,31 @@ through M6 and M7 to the tiles' M5 straps and to the top's own grid, leaving
 most M6 and M7 tracks to signals. The top's IR analysis feeds each net at
 bump sites on a 50 um pitch per net, not over every M9 strap.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - layer
+     - straps
+   * - tile M5
+     - VDD and VSS pairs every 5.4 um, 0.408 um wide, the tile's pins
+   * - top M5
+     - pairs every 2.16 um in the strips and channels, 0.12 um wide
+   * - top M8
+     - 1.0 um, the nets alternating every 5.4 um (six pairs a row of
+       tiles), and a pair of 0.48 um straps over the rows of every channel
+       between tile rows and of the south strip
+   * - top M9
+     - 1.6 um, the nets alternating every 5 um
+   * - bumps
+     - 30 a net on 50 um grids centred on the die, the nets 25 um apart,
+       each over an M9 strap of its net and feeding it along a 16 um pad
+
+The via stacks from M5 to M8 have at most seven rows of cuts, so that
+their M6 pads stay under the 640 nm height that the deck allows. Without
+the channel pair, a channel's cells reached a strap of one net only through
+their rails.
+
 The static IR drop limit of 3% per rail is shared between the levels,
 because their drops add.
 

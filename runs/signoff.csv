@@ -1,24 +1,34 @@
 name,figure,value
-xtc_tile,bench_coefficient_error_max,5
+xtc_tile,bench_coefficient_error_max,6
+xtc_tile,bench_fabric_race_dropped,0
+xtc_tile,bench_fabric_race_landed,18
+xtc_tile,bench_fabric_race_slow_dropped,1
+xtc_tile,bench_fabric_race_slow_landed,5
+xtc_tile,bench_frozen_outputs,1970
 xtc_tile,bench_latency_cycles,9
 xtc_tile,bench_mailbox_busy_hclk,10
+xtc_tile,bench_minimum_aborted,8
 xtc_tile,bench_race_aborted,10
 xtc_tile,bench_race_done,2
-xtc_tile,bench_residual_mean,0.231
-xtc_tile,bench_residual_power,264.9
-xtc_tile,bench_residual_power_start,112310
+xtc_tile,bench_read_load_hclk,5
+xtc_tile,bench_read_race_aborted,3
+xtc_tile,bench_read_race_done,10
+xtc_tile,bench_reset_fall_edge,7
+xtc_tile,bench_residual_mean,0.002
+xtc_tile,bench_residual_power,252
+xtc_tile,bench_residual_power_start,113578
 xtc_tile,bench_samples_per_cycle,8
-xtc_tile,bench_workload_end_ns,3611
-xtc_tile,bench_workload_start_ns,1611
-xtc_tile,cell_area_um2,2142.4
+xtc_tile,bench_workload_end_ns,3549
+xtc_tile,bench_workload_start_ns,1549
+xtc_tile,cell_area_um2,2159.97
 xtc_tile,core_area_um2,3401.22
 xtc_tile,die_area_um2,3657.83
 xtc_tile,excepted_endpoints,0
 xtc_tile,exceptions,2
-xtc_tile,hold_slack_ns,0.009603
+xtc_tile,hold_slack_ns,0.006826
 xtc_tile,period_ns,1
-xtc_tile,power_mw,7.89804
-xtc_tile,setup_slack_ns,0.057551
-xtc_tile,synth_cells,13352
+xtc_tile,power_mw,8.03717
+xtc_tile,setup_slack_ns,0.035838
+xtc_tile,synth_cells,13402
 xtc_tile,timed_endpoints,6114
-xtc_tile,wire_length_um,91033.7
+xtc_tile,wire_length_um,91826.1

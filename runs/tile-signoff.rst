@@ -95,3 +95,45 @@ moved with the new carry-save tree; they were recorded again with
      - 96.7%, 90%
    * - placed cells
      - 14,710
+
+Run tile-so-5, on the RTL with FREEZE reset to 1 (commit d69260d), the
+bench of commit d6377b1 with twelve runs, and the wider M5 pin straps of
+commit 0f8e0a7, passed as a whole (``signoff run signoff/xtc_tile.toml -j 8
+--record`` at commit 622dc5d, about 18 minutes)::
+
+  SIGNOFF PASS xtc_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+  note: the runs took 60 s in all; over 40 s makes gatesim and mutants slow
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run tile-so-4
+     - run tile-so-5
+   * - setup WNS, func, SS / TT / FF
+     - +49.0 / +188.9 / +234.3 ps
+     - +35.8 / +180.8 / +230.5 ps
+   * - hold WNS, func, SS / TT / FF
+     - +19.4 / +8.9 / +4.4 ps
+     - +25.3 / +13.8 / +6.8 ps
+   * - IR drop
+     - 0.252%
+     - 0.143% (1.00 mV)
+   * - DRC violations
+     - 0
+     - 0
+   * - power, workload at TT
+     - 7.86 mW
+     - 8.04 mW
+   * - coverage, lines and branches
+     - 100%, 96.4%
+     - 100%, 96.4%
+   * - mutants, all and control
+     - 96.7%, 90%
+     - 96.7%, 90%
+
+A run of the timing and layout groups on the tile resynthesized for the
+FREEZE change, before the straps were widened, gave +25.4 ps of setup
+slack, so the spread between these layouts is about 25 ps of placement
+noise and the wider straps cost no setup time. The three survivors of the draw are in the delay line's clock-gate enables and
+the sign history's valid reset; ``tb/README.rst`` lists them.
