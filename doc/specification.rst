@@ -727,3 +727,15 @@ Targets
    * - cells
      - tile about 26,000, top about 14,000
      - placement
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d69260d. Its last change set FREEZE's reset
+value to 1 (design review, case T3), and the sign-off runs of both levels
+on that RTL called for no further change. The outline that the frozen RTL
+gives, 270.864 by 274.320 um (0.0743 mm2, aspect 1.013), is derived in the
+section Outline as built and can join the specification's limits. A later
+change to the RTL needs a reason from a sign-off report, a review or a
+failing test, and is made as an ECO on the frozen database, with the RTL
+change as a patch that the build applies to a copy.
