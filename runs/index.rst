@@ -201,6 +201,42 @@ fill. The record named in the last column gives the paths and the fix.
      - 14,710
      - not measured
      - tile-signoff
+   * - top-6
+     - 0f8e0a7
+     - xtc_top
+     - routed
+     - +33.7
+     - 0
+     - +32.2 / +10.1
+     - 1 track
+     - 0
+     - not recorded
+     - not recorded
+     - top-ir2
+   * - top-7
+     - 622dc5d
+     - xtc_top
+     - routed
+     - +24.9
+     - 0
+     - +33.6 / +7.8
+     - 2 tracks
+     - 0
+     - 16,777
+     - 2,364.5
+     - top-signoff
+   * - tile-so-5
+     - 622dc5d
+     - xtc_tile
+     - sign-off (PASS)
+     - +35.8
+     - 0
+     - +25.3 / +6.8
+     - 179 tracks
+     - 0
+     - 14,938
+     - 2,160.0
+     - tile-signoff
 
 Runs marked draft used the top's RTL while it was being written, before it
 was first committed.

@@ -32,3 +32,38 @@ xtc_tile,setup_slack_ns,0.035838
 xtc_tile,synth_cells,13402
 xtc_tile,timed_endpoints,6114
 xtc_tile,wire_length_um,91826.1
+xtc_top,bench_coefficient_error_max,6
+xtc_top,bench_fabric_race_dropped,0
+xtc_top,bench_fabric_race_landed,18
+xtc_top,bench_fabric_race_slow_dropped,1
+xtc_top,bench_fabric_race_slow_landed,5
+xtc_top,bench_frozen_outputs,1970
+xtc_top,bench_latency_cycles,9
+xtc_top,bench_mailbox_busy_hclk,10
+xtc_top,bench_minimum_aborted,8
+xtc_top,bench_race_aborted,10
+xtc_top,bench_race_done,2
+xtc_top,bench_read_load_hclk,5
+xtc_top,bench_read_race_aborted,3
+xtc_top,bench_read_race_done,10
+xtc_top,bench_reset_fall_edge,7
+xtc_top,bench_residual_mean,0.002
+xtc_top,bench_residual_power,252
+xtc_top,bench_residual_power_start,113578
+xtc_top,bench_samples_per_cycle,8
+xtc_top,bench_workload_end_ns,3549
+xtc_top,bench_workload_start_ns,1549
+xtc_top,cell_area_um2,2364.5
+xtc_top,core_area_um2,72433.4
+xtc_top,die_area_um2,74303.4
+xtc_top,excepted_endpoints,256
+xtc_top,exceptions,8
+xtc_top,hold_slack_ns,0.006942
+xtc_top,latency_spread_cycles,0
+xtc_top,max_delays_ns,1
+xtc_top,period_ns,1
+xtc_top,power_mw,141.262
+xtc_top,setup_slack_ns,0.028538
+xtc_top,synth_cells,6567
+xtc_top,timed_endpoints,11938
+xtc_top,wire_length_um,298179
