@@ -237,6 +237,30 @@ fill. The record named in the last column gives the paths and the fix.
      - 14,938
      - 2,160.0
      - tile-signoff
+   * - top-so-1
+     - cb45fd8
+     - xtc_top
+     - sign-off (PASS)
+     - +28.5
+     - 0
+     - +30.3 / +6.9
+     - 2 tracks
+     - 0
+     - 16,777
+     - 2,364.5
+     - top-signoff
+   * - signoff-1
+     - da62747
+     - both
+     - make signoff, clean checkout (PASS)
+     - as tile-so-5 and top-so-1
+     - 0
+     - as tile-so-5 and top-so-1
+     - 2 tracks
+     - 0
+     - 14,938 and 16,777
+     - 2,160.0 and 2,364.5
+     - top-signoff
 
 Runs marked draft used the top's RTL while it was being written, before it
 was first committed.

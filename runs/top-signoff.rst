@@ -65,4 +65,19 @@ Not checked: the DRC deck ran on a fifth of the windows that the sign-off
 command draws, the LVS traces the tiles only to their pins, and the kit has
 no antenna rules. Five mutants survived; ``tb/README.rst`` lists them. The
 run was made in the working build folder, whose stages had each been rebuilt
-from the committed scripts, and not by ``make signoff`` on a clean checkout.
+from the committed scripts.
+
+Run signoff-1 then made ``make signoff`` on a clean checkout of commit
+da62747, with an empty build folder and an empty home folder, in 51
+minutes (exit 0). It rebuilt both levels to GDS and gave::
+
+  SIGNOFF PASS xtc_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+  PASS  record       37 of 37 items passed, 0 s
+  SIGNOFF PASS xtc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record checks compare every figure with the rows that runs tile-so-5
+and top-so-1 wrote to ``runs/signoff.csv``, so the rebuilt layouts gave the
+same figures. The own checks in between passed with the figures of run
+top-7: flat setup +21.8 ps at SS and hold +3.0 ps at FF, insertion 523.3
+ps and skew 68.2 ps at SS, fan-out 24 and 20 loads, SLVT 0%, scan shift
+through 6 and 108 chains, the floorplan targets and the feed points.
