@@ -109,8 +109,10 @@ Power
 
 The supply nets are ``VDD`` and ``VSS``. The macro's supply pins are its M9
 straps, which run over the whole die with the M8 straps beneath them. The
-static IR drop is analysed from feed points on the M9 straps at a 50 um pitch
-per net, so the chip's grid must reach the macro at that density. Within the
+static IR drop is analysed with bumps at a 50 um pitch per net, 30 a net on
+grids centred on the die (VDD from x = 10 um, y = 35 um, VSS from
+x = 35 um, y = 10 um), each feeding its M9 strap along a 16 um pad, so the
+chip's bumps or grid must reach the macro at that density. Within the
 macro the drop stays under 3% of the supply, 1% in the tile and 2% at the
 top. The tile's supply pins are on M5.
 
@@ -197,11 +199,12 @@ made before it is refilled would mix the old and new lag.
 Open items
 ----------
 
-- The top has not had a whole sign-off run. Its static IR drop misses its
-  2% share (VDD 3.51%, VSS 7.37%, run top-ir in runs/), so the bump feed
-  and the M8 and M9 straps will change, and the DRC, LVS and gate
-  simulation of the top are still to come.
+- Both levels give SIGNOFF PASS from a clean checkout (``make signoff``),
+  with the top's static drop at 1.35% of its 2% share. The DRC deck runs
+  on a sample of the top's windows, and LVS traces the tiles only to their
+  pins.
 - The hand-off views of the tile (GDS, LEF, Liberty for the slow, typical
-  and fast corners) are built by ``make tile-views``; those of the top
-  (``make top-final``) are not yet signed off.
+  and fast corners) are built by ``make tile-views``, and the top's GDS and
+  database by ``make top-final``. No Liberty view of the whole macro is
+  written yet.
 - TAPS is 28, so each tile holds 28 coefficients at addresses 0 to 27.
