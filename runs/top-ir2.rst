@@ -72,3 +72,10 @@ Worst points of the final step::
 The routed top had no router marker and one track of global-route
 overflow. The tile with the wider straps routed with no marker, from 179
 tracks of global-route overflow.
+
+The new checks were seen to fail on bad inputs. ``make top-check-sources``
+exited 1 ("the feed points differ from the floorplan's bumps") on the
+configuration before its feed points were written. The floorplan
+generator's M8 checks exited 1 with the channel pair 0.02 um apart ("M8
+straps at 4.070 and 4.570 um are 0.020 um apart") and 1.3 um apart ("the M8
+pair at 4.320 um leaves the rows of its channel").
