@@ -149,10 +149,10 @@ TAPS
 ~~~~
 
 TAPS is the sizing parameter of the tile. It may be set from 16 to 28 and is
-chosen after the first placement to bring the tile nearest 26,000 placed
-cells. The first placement at 24 taps held 12,892 cells, so TAPS is 28, the
-top of the range, which places at about 14,100 cells. The planned 26,000 is
-not reached, and no logic is added to approach it. It is a localparam of the tile, so the top
+chosen after the first placement to bring the tile nearest its planned size.
+The first placement at 24 taps held 12,892 cells, so TAPS is 28, the top of
+the range. The tile's cell estimate is corrected to that size in the section
+Cell counts as built. TAPS is a localparam of the tile, so the top
 instantiates the tile without overrides and the hardened views stay valid for
 all instances.
 
@@ -501,10 +501,35 @@ east edges and 2.160 um at the south and north edges (whole sites and rows):
      - height / width
      - 1.013
 
-The top's own logic synthesizes to 6,541 cells, about half the planned
-14,000, because the plan counted the repeaters on the wires that cross the
-array and the clock and hold buffers, which only the layout adds. The routed
-top holds 16,985 cells of its own.
+Cell counts as built
+~~~~~~~~~~~~~~~~~~~~
+
+The plan's cell estimates (26,000 a tile and 14,000 of the top's own) are
+replaced by the sizes as built, measured on the routed layouts of run top-7
+(commit 622dc5d) and its tile, run tile-so-5. No logic is added to approach
+the old figures. The top synthesizes to about half the plan's figure because
+the plan counted the repeaters on the wires that cross the array and the
+clock and hold buffers, which only the layout adds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - level
+     - plan
+     - as built
+   * - tile at TAPS = 28, routed
+     - 26,000
+     - about 14,900 (14,938)
+   * - top's own cells, synthesized
+     - 14,000
+     - about 6,600 (6,567)
+   * - top's own cells, routed
+     - 14,000
+     - about 16,800 (16,777)
+   * - whole macro, routed
+     - 430,000
+     - about 255,000 (255,785)
 
 The channels are 4.32 um wide, set by a cell row of 1.674 um and the halos
 of 0.864 and 1.080 um around the tiles, well inside the limit of 12 um. The
@@ -725,7 +750,7 @@ Targets
      - outline at most 1.3:1, channels at most 12 um, tiles at 60%
      - own script
    * - cells
-     - tile about 26,000, top about 14,000
+     - tile about 14,900, top about 16,800 routed (section Cell counts as built)
      - placement
 
 RTL freeze
@@ -735,7 +760,7 @@ The RTL is frozen at commit d69260d. Its last change set FREEZE's reset
 value to 1 (design review, case T3), and the sign-off runs of both levels
 on that RTL called for no further change. The outline that the frozen RTL
 gives, 270.864 by 274.320 um (0.0743 mm2, aspect 1.013), is derived in the
-section Outline as built and can join the specification's limits. A later
-change to the RTL needs a reason from a sign-off report, a review or a
-failing test, and is made as an ECO on the frozen database, with the RTL
-change as a patch that the build applies to a copy.
+section Outline as built and is held by the limits of both levels as a goal
+on die area. A later change to the RTL needs a reason from a sign-off
+report, a review or a failing test, and is made as an ECO on the frozen
+database, with the RTL change as a patch that the build applies to a copy.
