@@ -13,8 +13,13 @@ if {$sdc_mode eq "shift"} {
   set clk_period 1000
 }
 create_clock -name clk -period $clk_period [get_ports clk]
-set_clock_uncertainty -setup 30 [get_clocks clk]
-set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# The sign-off extraction reads about 14% less wire capacitance than the
+# router's, which the views and flat timing of the top use. The tile holds
+# 15 ps of setup and 1 ps of hold beyond the top's 30 and 8 ps for it, so
+# that its own sign-off is no kinder than flat timing.
+set_clock_uncertainty -setup 45 [get_clocks clk]
+set_clock_uncertainty -hold 9 [get_clocks clk]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -31,11 +36,19 @@ if {$sdc_mode eq "func"} {
   set_case_analysis 1 [get_ports {scan_en test_mode}]
 }
 
-# drivers and loads
+# drivers, transitions and loads at the tile's pins
+# The top drives each tile's clk from a BUFx2 at the end of its H-tree, and
+# the data inputs from channel repeaters whose transitions reach 70.3 ps at
+# SS. Output nets reach 8.0 fF. The timing views get none of these, because
+# the model would count a driver's delay into every arc, and their tables
+# span the transitions and loads.
 if {$sdc_mode ne "view"} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+  set data_inputs [lsearch -all -inline -not [all_inputs] [get_ports clk]]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
+  set_input_transition -max 75 $data_inputs
+  set_input_transition -min 5 $data_inputs
 }
-set_load 5 [all_outputs]
+set_load 8 [all_outputs]
 
 # port budgets
 source /opt/signoff/sdc.tcl
