@@ -1,7 +1,8 @@
 # times in ps, loads in fF
 # sdc_mode is func or shift when a mode file sources this one. Left unset it
 # gives the flow's constraints (functional clocks, scan controls free so that
-# shift paths get hold repair).
+# shift paths get hold repair), and view leaves out the port drivers for the
+# timing views.
 if {![info exists sdc_mode]} {
   set sdc_mode flow
 }
@@ -37,7 +38,9 @@ if {$sdc_mode eq "func"} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+if {$sdc_mode ne "view"} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
