@@ -44,7 +44,8 @@ TOP_FLOORPLAN := $(TOP_BUILD)/stamps/floorplan.$(call top_hash,$(TOP_SYNTH),scri
 TOP_PLACE := $(TOP_BUILD)/stamps/place.$(call top_hash,$(TOP_FLOORPLAN),flow/common/scan_stitch.tcl flow/xtc_top/report_place.tcl flow/xtc_top/image.tcl)
 TOP_CTS := $(TOP_BUILD)/stamps/cts.$(call top_hash,$(TOP_PLACE),flow/xtc_top/clock_tree.tcl flow/xtc_top/clock_balance.tcl flow/xtc_top/post_cts.tcl)
 TOP_ROUTE := $(TOP_BUILD)/stamps/route.$(call top_hash,$(TOP_CTS),$(TOP_CONFIG) flow/xtc_top/global_route.tcl)
-TOP_FINAL := $(TOP_BUILD)/stamps/final.$(call top_hash,$(TOP_ROUTE),flow/xtc_top/final.tcl $(TILE_GDS))
+TOP_ECO := $(TOP_BUILD)/stamps/eco.$(call top_hash,$(TOP_ROUTE),flow/xtc_top/eco.tcl flow/xtc_top/libraries.tcl)
+TOP_FINAL := $(TOP_BUILD)/stamps/final.$(call top_hash,$(TOP_ECO),flow/xtc_top/final.tcl $(TILE_GDS))
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-early top-check-floorplan top-check-sources
 top-synth: $(TOP_SYNTH)
@@ -90,7 +91,7 @@ $(TOP_PLACE): $(TOP_FLOORPLAN)
 	touch $@
 
 top-early: $(TOP_PLACE)
-	signoff run signoff/xtc_top.toml --early $(TOP_BUILD)/placed.def
+	signoff run signoff/xtc_top.toml --early $(TOP_BUILD)/placed.def --out build/signoff/xtc_top-early
 
 # the sign-off's IR feed points must be the floorplan's bumps
 top-check-sources: $(TOP_FLOORPLAN)
@@ -110,11 +111,30 @@ $(TOP_CTS): $(TOP_PLACE)
 $(TOP_ROUTE): $(TOP_CTS)
 	rm -f $(TOP_BUILD)/stamps/route.*
 	$(TOP_ORFS) do-route
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_drt.odb
+	touch $@
+
+# hold repair on the routed database, which the finishing steps then take
+TOP_FILL_CELLS := $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(foreach tag,R L,$(cell)_ASAP7_75t_$(tag)))
+
+$(TOP_ECO): $(TOP_ROUTE)
+	rm -f $(TOP_BUILD)/stamps/eco.*
+	mkdir -p $(TOP_BUILD)/eco
+	DB_IN=$(TOP_RESULTS)/5_route_drt.odb DB_OUT=$(TOP_RESULTS)/5_route.odb ECO_DIR=$(TOP_BUILD)/eco \
+	  ECO_HOLD_MARGIN=10 SDC=constraints/xtc_top.sdc CORNERS="slow fast" ASAP7_USE_VT="$(TOP_FLAVOURS)" \
+	  TILE_VIEWS=$(TILE_VIEWS) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules FILL_CELLS="$(TOP_FILL_CELLS)" \
+	  $(ROUTER) -threads $(TOP_THREADS) -exit -no_init flow/xtc_top/eco.tcl > $(TOP_BUILD)/eco/eco.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/eco/eco.log; exit 1; }
+	grep -E "^(before|after|hold buffers|nets rerouted|router markers)" $(TOP_BUILD)/eco/eco.log
 	DB=$(TOP_RESULTS)/5_route.odb DEF=$(TOP_BUILD)/routed.def \
 	  $(ROUTER) -exit -no_init flow/xtc_top/write_def.tcl > $(TOP_BUILD)/write_routed_def.log 2>&1
 	touch $@
 
-$(TOP_FINAL): $(TOP_ROUTE)
+.PHONY: top-eco
+top-eco: $(TOP_ECO)
+
+$(TOP_FINAL): $(TOP_ECO)
 	rm -f $(TOP_BUILD)/stamps/final.*
 	$(TOP_ORFS) do-finish do-gds
 	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
