@@ -7,7 +7,11 @@ include $(sort $(wildcard tools/*.mk))
 include $(sort $(wildcard flow/*.mk))
 include $(sort $(wildcard tb/*.mk))
 
-.PHONY: all ci
+.PHONY: all ci ci-targets
 all: tile-views
 
-ci: $(CI_TARGETS)
+# the sign-off command's function checks beside the layout's, two at a time
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-targets
+
+ci-targets: $(CI_TARGETS)

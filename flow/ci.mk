@@ -4,12 +4,13 @@
 model-test:
 	python3 -m unittest discover -s model
 
-# The mutant draw takes most of the time, so it gets eight threads.
+# The mutant draw takes most of the time. It gets eight threads and runs
+# beside the layout's checks, and each run writes to a folder of its own.
 function-top:
-	signoff run signoff/xtc_top.toml --only lock,design,bench,coverage,mutants -j 8
+	signoff run signoff/xtc_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/xtc_top-function
 
 function-tile:
-	signoff run signoff/xtc_tile.toml --only lock,design,bench
+	signoff run signoff/xtc_tile.toml --only lock,design,bench --out build/signoff/xtc_tile-function
 
 CI_TARGETS := model-test function-top function-tile $(CI_TARGETS) tile-views top-early top-check-floorplan top-check-sources
 
@@ -19,5 +20,5 @@ CI_TARGETS := model-test function-top function-tile $(CI_TARGETS) tile-views top
 .PHONY: signoff
 signoff: tile-views top-final
 	signoff run signoff/xtc_tile.toml
-	$(MAKE) --no-print-directory check-fanout check-vt scan-shift-tile scan-shift-top top-clock-check top-flat-timing top-check-floorplan top-check-sources
+	$(MAKE) --no-print-directory check-fanout check-vt scan-shift-tile scan-shift-top top-clock-check top-flat-timing top-stage-slack top-check-floorplan top-check-sources
 	signoff run signoff/xtc_top.toml

@@ -131,6 +131,6 @@ tile-equiv: $(TILE_PLACE)
 	  $(EQUIV) xtc_tile $(TILE_BUILD)/placed_functional.v $(TILE_BUILD)/equivalence $(TILE_RTL)
 
 tile-early: $(TILE_PLACE)
-	signoff run signoff/xtc_tile.toml --early $(TILE_BUILD)/placed.def
+	signoff run signoff/xtc_tile.toml --early $(TILE_BUILD)/placed.def --out build/signoff/xtc_tile-early
 
 CI_TARGETS += ci-tile tile-equiv tile-early
