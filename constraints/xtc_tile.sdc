@@ -36,17 +36,13 @@ if {$sdc_mode eq "func"} {
   set_case_analysis 1 [get_ports {scan_en test_mode}]
 }
 
-# drivers, transitions and loads at the tile's pins
-# The top drives each tile's clk from a BUFx2 at the end of its H-tree, and
-# the data inputs from channel repeaters whose transitions reach 70.3 ps at
-# SS. Output nets reach 8.0 fF. The timing views get none of these, because
-# the model would count a driver's delay into every arc, and their tables
-# span the transitions and loads.
+# drivers and loads
+# The top drives each tile's clk from a BUFx2 at the end of its H-tree and
+# the data inputs from channel repeaters, and loads outputs with up to
+# 8.0 fF. The timing views are written without the drivers, because their
+# tables span the transitions at the pins.
 if {$sdc_mode ne "view"} {
-  set data_inputs [lsearch -all -inline -not [all_inputs] [get_ports clk]]
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
-  set_input_transition -max 75 $data_inputs
-  set_input_transition -min 5 $data_inputs
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 8 [all_outputs]
 
