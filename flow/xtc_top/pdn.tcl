@@ -40,6 +40,9 @@ add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # tiles, from their M5 straps up to M8
+# Over the tiles the top's signals have only M6 and M7, and a stack as wide
+# as the 0.408 um strap left 2 of the 9 M7 tracks of a gcell free, where the
+# global route ran over. Two columns of cuts keep the stack narrow.
 define_pdn_grid -name tile -macro -cells $floorplan(tile_master) -grid_over_boundary \
   -voltage_domains CORE -halo $floorplan(halo)
-add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
+add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch 0.078 -max_rows 7 -max_columns 2
