@@ -30,4 +30,5 @@ top-hier-flat:
 	  done; \
 	done
 	python3 scripts/hier_flat.py $(HIER_FLAT_BUILD) --text $(HIER_FLAT_BUILD)/table.txt \
+	  --summary $(HIER_FLAT_BUILD)/summary.rst \
 	  --rst $(HIER_FLAT_BUILD)/table.rst

@@ -160,6 +160,7 @@ def build(comparison):
                                              % (check_title, rank, group_title, record.get("error", "")))
                     continue
                 rows = [row("flat", figures, None)]
+                slacks = {"flat": figures["slack"]}
                 for analysis in analyses:
                     matched = hierarchical[analysis].get(rank)
                     other = None if matched is None else path_figures(matched, tile, group, analysis)
@@ -171,14 +172,16 @@ def build(comparison):
                         rows.append([ANALYSES[analysis], "no match"] + [""] * (len(COLUMNS) - 2))
                         continue
                     rows.append(row(ANALYSES[analysis], other, figures["slack"]))
+                    slacks[analysis] = other["slack"]
                 crossing = None
                 if group == "into":
                     crossing = ("enters", tile, record["entry"] or "?")
                 elif group == "out":
                     crossing = ("leaves", tile, record["exit"] or "?")
                 paths.append({"rank": rank, "end": figures["end"], "start": figures["start"],
-                              "crossing": crossing, "rows": rows})
+                              "crossing": crossing, "rows": rows, "slacks": slacks})
             sections.append({"title": "%s, %s" % (check_title, group_title),
+                             "check": check_title, "group": group_title, "analyses": analyses,
                              "summary": summary, "paths": paths})
 
     for check, corner, check_title in CHECKS:
@@ -256,17 +259,55 @@ def write_rst(sections, path):
         handle.write("\n".join(lines))
 
 
+def write_summary(sections, path):
+    lines = [
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - check",
+        "     - group",
+        "     - paths",
+        "     - flat slack (ps)",
+        "     - hierarchical analysis",
+        "     - its slack (ps)",
+        "     - hierarchical less flat (ps)",
+    ]
+    for section in sections:
+        for analysis in section["analyses"]:
+            pairs = [(entry["slacks"]["flat"], entry["slacks"][analysis])
+                     for entry in section["paths"] if analysis in entry["slacks"]]
+            if not pairs:
+                continue
+            flat = [pair[0] for pair in pairs]
+            other = [pair[1] for pair in pairs]
+            diff = [pair[1] - pair[0] for pair in pairs]
+            lines += [
+                "   * - %s" % section["check"],
+                "     - %s" % section["group"],
+                "     - %d" % len(pairs),
+                "     - %+.1f to %+.1f" % (min(flat), max(flat)),
+                "     - %s" % ANALYSES[analysis],
+                "     - %+.1f to %+.1f" % (min(other), max(other)),
+                "     - %+.1f to %+.1f" % (min(diff), max(diff)),
+            ]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", help="folder with the six analysis records")
     parser.add_argument("--text", required=True, help="plain text table")
     parser.add_argument("--rst", required=True, help="reStructuredText fragment")
+    parser.add_argument("--summary", help="reStructuredText table of the ranges over each group's paths")
     arguments = parser.parse_args()
 
     comparison = Comparison(arguments.folder)
     sections = build(comparison)
     write_text(sections, arguments.text)
     write_rst(sections, arguments.rst)
+    if arguments.summary:
+        write_summary(sections, arguments.summary)
     with open(arguments.text) as handle:
         print(handle.read())
     if comparison.errors:
