@@ -668,11 +668,18 @@ nets, and hold is timed at SS and FF.
      - 100 ps
      - 8 ps
 
-Port delays count from the mean clock arrival at the port registers
-(signoff's at_mean_arrival), because the neighbours' retiming flops are
-balanced to this block's tree. Against an ideal clock at the pins, the port
+Port delays count from the mean clock arrival at the top's own registers
+(the sign-off helper's at_mean_arrival, which counts every register of the
+clock and leaves the tiles out as macros), because the neighbours' retiming
+flops are balanced to this block's tree. The port registers sit within
+about 30 ps of that mean (document Integration, section Clocks). Against an ideal clock at the pins, the port
 registers' 350 to 400 ps of insertion plus clock-to-output would not fit the
-500 ps output budget. All top ports are registered in their strips.
+500 ps output budget. Every port of ``clk`` is registered in its strip. On
+the AHB-Lite side, ``hrdata`` is selected from registers by the registered
+address phase, and ``hreadyout`` and ``hresp`` also depend on ``hwdata``
+[12:8] and ``hresetn`` within the data phase, because a command's TARGET is
+only known from its write data. The top's timing views carry these as
+combinational arcs.
 
 .. list-table::
    :header-rows: 1
