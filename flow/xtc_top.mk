@@ -51,7 +51,7 @@ endif
 
 TOP_SYNTH := $(TOP_BUILD)/stamps/synth.$(call top_hash,$(TOP_FLAVOURS) $(TOP_TILE_KEY),$(TOP_RTL) constraints/xtc_top.sdc $(SYNTH_SCRIPT) $(TOP_TILE_FILES))
 TOP_FLOORPLAN := $(TOP_BUILD)/stamps/floorplan.$(call top_hash,$(TOP_SYNTH),scripts/floorplan.py $(TOP_CONFIG) flow/xtc_top/macros.tcl flow/xtc_top/regions.tcl flow/xtc_top/pdn.tcl flow/xtc_top/pdn_cleanup.tcl flow/xtc_top/wire_rc.tcl flow/common/scan_swap.tcl)
-TOP_PLACE := $(TOP_BUILD)/stamps/place.$(call top_hash,$(TOP_FLOORPLAN),flow/common/scan_stitch.tcl flow/xtc_top/report_place.tcl flow/xtc_top/image.tcl)
+TOP_PLACE := $(TOP_BUILD)/stamps/place.$(call top_hash,$(TOP_FLOORPLAN),flow/common/scan_stitch.tcl flow/xtc_top/port_buffers.tcl flow/xtc_top/report_place.tcl flow/xtc_top/image.tcl)
 TOP_CTS := $(TOP_BUILD)/stamps/cts.$(call top_hash,$(TOP_PLACE),flow/xtc_top/clock_tree.tcl flow/xtc_top/clock_balance.tcl flow/xtc_top/post_cts.tcl)
 TOP_ROUTE := $(TOP_BUILD)/stamps/route.$(call top_hash,$(TOP_CTS),$(TOP_CONFIG) flow/xtc_top/global_route.tcl)
 TOP_ECO := $(TOP_BUILD)/stamps/eco.$(call top_hash,$(TOP_ROUTE),flow/xtc_top/eco.tcl flow/xtc_top/libraries.tcl)
