@@ -1,7 +1,8 @@
 # Port buffering passes by a few address inputs that feed logic directly
-# (haddr[0], [1] and [4] to [6] in run top-so-2), and sign-off wants a
-# buffer at every input that switches. Each such input gets one here, ahead
-# of the design repair that places and sizes it.
+# (haddr[0] and [1] in run top-so-2), and timing repair later removes
+# the buffers of others (haddr[4] to [6]), while sign-off wants a buffer at
+# every input that switches. Each such input gets one here, ahead of the
+# design repair, and every input's first buffer is kept from removal.
 set buffered 0
 foreach port [get_ports -filter "direction == input"] {
   set name [get_full_name $port]
@@ -23,3 +24,18 @@ foreach port [get_ports -filter "direction == input"] {
   }
 }
 puts "inputs buffered here: $buffered"
+
+set kept 0
+foreach port [get_ports -filter "direction == input"] {
+  if {[get_full_name $port] in {clk hclk scan_en test_mode}} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match BUF* [get_property $cell ref_name]]} {
+      set_dont_touch $cell
+      incr kept
+    }
+  }
+}
+puts "input buffers kept from removal: $kept"
