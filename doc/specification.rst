@@ -505,9 +505,11 @@ Cell counts as built
 ~~~~~~~~~~~~~~~~~~~~
 
 The plan's cell estimates (26,000 a tile and 14,000 of the top's own) are
-replaced by the sizes as built, measured on the routed layouts of run top-7
-(commit 622dc5d) and its tile, run tile-so-5. No logic is added to approach
-the old figures. The top synthesizes to about half the plan's figure because
+replaced by the sizes as built, measured on the routed layouts of run top-8
+(commit 7c69488) and its tile, run tile-so-6. The layouts of runs top-7 and
+tile-so-5 before them held 16,777 and 14,938 cells. No logic is added to
+approach the old figures.
+The top synthesizes to about half the plan's figure because
 the plan counted the repeaters on the wires that cross the array and the
 clock and hold buffers, which only the layout adds.
 
@@ -520,16 +522,16 @@ clock and hold buffers, which only the layout adds.
      - as built
    * - tile at TAPS = 28, routed
      - 26,000
-     - about 14,900 (14,938)
+     - about 14,700 (14,659)
    * - top's own cells, synthesized
      - 14,000
-     - about 6,600 (6,567)
+     - about 6,600 (6,563)
    * - top's own cells, routed
      - 14,000
-     - about 16,800 (16,777)
+     - about 16,800 (16,845)
    * - whole macro, routed
      - 430,000
-     - about 255,000 (255,785)
+     - about 251,000 (251,389)
 
 The channels are 4.32 um wide, set by a cell row of 1.674 um and the halos
 of 0.864 and 1.080 um around the tiles, well inside the limit of 12 um. The
@@ -757,7 +759,7 @@ Targets
      - outline at most 1.3:1, channels at most 12 um, tiles at 60%
      - own script
    * - cells
-     - tile about 14,900, top about 16,800 routed (section Cell counts as built)
+     - tile about 14,700, top about 16,800 routed (section Cell counts as built)
      - placement
 
 RTL freeze

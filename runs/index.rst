@@ -261,6 +261,126 @@ fill. The record named in the last column gives the paths and the fix.
      - 14,938 and 16,777
      - 2,160.0 and 2,364.5
      - top-signoff
+   * - tile-ctx-1
+     - 349b520, changes
+     - xtc_tile
+     - routed (failed in the top)
+     - -
+     - 0
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - tile-context
+   * - top-ctx-1
+     - 349b520, changes
+     - xtc_top
+     - routed (failed)
+     - -2.7
+     - -2.7
+     - +24.6 / +11.9
+     - 0
+     - 0
+     - 17,460
+     - 2,434.0
+     - tile-context
+   * - top-ctx-2
+     - 349b520, changes
+     - xtc_top
+     - routed
+     - +30.1
+     - 0
+     - +16.1 / -3.0
+     - 0
+     - 0
+     - 16,930
+     - -
+     - tile-context
+   * - top-ctx-2b
+     - 349b520, changes
+     - xtc_top
+     - routed, hold margin 15 ps
+     - +24.4
+     - 0
+     - +24.5 / +0.5
+     - 0
+     - 0
+     - 16,782
+     - -
+     - tile-context
+   * - tile-so-6
+     - 4ab767f
+     - xtc_tile
+     - sign-off (PASS)
+     - +36.8
+     - 0
+     - +30.6 / +8.5
+     - 0
+     - 0
+     - 14,659
+     - 2,143.1
+     - tile-context
+   * - top-8a
+     - 4ab767f
+     - xtc_top
+     - routed, hold ECO
+     - +38.9
+     - 0
+     - +32.4 / +11.6
+     - 2 tracks
+     - 0
+     - 16,527
+     - -
+     - top-grt
+   * - top-8b
+     - bdba135
+     - xtc_top
+     - routed, hold ECO
+     - +59.6
+     - 0
+     - +28.4 / +10.2
+     - 0
+     - 0
+     - 16,677
+     - -
+     - top-grt
+   * - top-so-2
+     - bdba135
+     - xtc_top
+     - sign-off (FAIL: port buffers)
+     - +61.1
+     - 0
+     - - / +9.3
+     - 0
+     - 0
+     - 16,677
+     - 2,356.9
+     - tile-context
+   * - top-8c
+     - 7c69488
+     - xtc_top
+     - routed, hold ECO
+     - +31.7
+     - 0
+     - +29.4 / +10.3
+     - 0
+     - 0
+     - 16,845
+     - -
+     - tile-context
+   * - top-so-3
+     - 7c69488
+     - xtc_top
+     - sign-off (FAIL: port buffers)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 16,845
+     - -
+     - tile-context
 
 Runs marked draft used the top's RTL while it was being written, before it
 was first committed.
