@@ -381,6 +381,30 @@ fill. The record named in the last column gives the paths and the fix.
      - 16,845
      - -
      - tile-context
+   * - top-8
+     - c682395
+     - xtc_top
+     - routed, hold ECO
+     - +28.5
+     - 0
+     - +27.4 / +10.6
+     - 0
+     - 0
+     - 16,977
+     - 2,387.1
+     - tile-context
+   * - top-so-4
+     - c682395
+     - xtc_top
+     - sign-off (PASS)
+     - +34.9
+     - 0
+     - +27.0 / +10.6
+     - 0
+     - 0
+     - 16,977
+     - 2,387.1
+     - tile-context
 
 Runs marked draft used the top's RTL while it was being written, before it
 was first committed.
