@@ -1,48 +1,324 @@
 Integration
 ===========
 
-XTC is delivered as one hard macro, ``xtc_top``, with the hardened tile
-``xtc_tile`` placed 16 times inside it. Each port of the PHY has one instance.
-The macro takes the transmit symbols and ADC samples of the four pairs from
-the analog front end on its west edge, exchanges cancelled samples and error
-signs with the equalizer on its east edge, and is configured over AHB-Lite on
-its north edge. The ports and registers are specified in the document
-Interface, and the sizes, budgets and pin edges in the document
-Specification.
+XTC is delivered as one hard macro, ``xtc_top``, for the ASAP7 kit. The
+macro is 270.864 um wide and 274.320 um high, and it holds 16 copies of the
+hardened tile ``xtc_tile`` (60.48 um square) in a 4x4 array with the top's
+own logic in the strips and channels around them. It closes at 1.0 GHz on
+``clk`` at the SS corner (0.63 V, 100 C) and at 4.0 ns on ``hclk``. Each
+port of the PHY has one instance. The macro takes the transmit symbols and
+ADC samples of the four pairs from the analog front end on its west edge,
+exchanges cancelled samples and error signs with the equalizer on its east
+edge, and is configured over AHB-Lite on its north edge.
+
+The ports, the cycle timing and the registers are specified in the document
+Interface, and the sizes, budgets and pin edges are derived in the document
+Specification. Figures in this document are from the re-closed layout of
+run top-8 unless a run is named.
+
+Placement and pins
+------------------
+
+The abstract has its origin at the lower left corner of the outline and
+declares no symmetry. Every analysis of the macro (timing, static IR drop,
+DRC, LVS and the pictures) was made with it placed R0, so it must be placed
+R0. A mirrored or rotated macro would move the clock pin away from the
+corner next to the analog front end and turn the M8 and M9 straps, and no
+such placement was analysed.
+
+The macro routes its signals on M1 to M7 and its supply grid on M8 and M9.
+The abstract blocks M1 to M7 over the whole outline and leaves M8 and M9
+open between the supply straps so that the chip's grid can join them. No
+chip signal may cross the macro, so the chip's router must be kept off the
+outline on M8 and M9 by a routing blockage.
+
+The 528 signal pins sit on routing tracks at the die edge. Each is 0.24 um
+deep and 24 nm wide, on M4 at the west and east edges and on M5 at the
+north and south edges. The bits of each pair's buses face that pair's
+row of tiles (``adc_data[20p +: 20]``, ``tx_sym[8p +: 8]``,
+``err_sign[2p +: 2]`` and ``out_data[24p +: 24]`` for pair *p*), and the
+scan ports of the tile chains face their column. Positions are in um from
+the origin, along the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 8 8 40
+
+   * - ports
+     - edge
+     - layer
+     - pins
+     - span along the edge
+   * - ``adc_data``, ``adc_valid``
+     - west
+     - M4
+     - 81
+     - y = 24.924 to 256.716
+   * - ``tx_sym``, ``tx_valid``
+     - west
+     - M4
+     - 33
+     - y = 9.180 to 258.684
+   * - ``err_sign``, ``err_valid``
+     - east
+     - M4
+     - 9
+     - y = 11.148 to 256.716
+   * - ``out_data``, ``out_valid``
+     - east
+     - M4
+     - 97
+     - y = 15.084 to 254.748
+   * - ``hclk``, ``hresetn`` and the AHB-Lite ports
+     - north
+     - M5
+     - 88
+     - x = 114.540 to 156.300, ``hclk`` at 114.540
+   * - ``clk``
+     - south
+     - M5
+     - 1
+     - x = 4.332
+   * - ``rst_n``
+     - south
+     - M5
+     - 1
+     - x = 4.716
+   * - ``scan_en``, ``test_mode``
+     - south
+     - M5
+     - 2
+     - x = 66.108 and 130.908
+   * - ``scan_in``
+     - south
+     - M5
+     - 108
+     - x = 9.084 to 231.420
+   * - ``scan_out``
+     - south
+     - M5
+     - 108
+     - x = 37.596 to 261.228
+
+Power
+-----
+
+The supply nets are ``VDD`` and ``VSS``. The macro's supply pins are its M8
+and M9 straps, which run over the whole die. The M8 straps connect down
+through via stacks on M6 and M7 to the tiles' M5 straps and to the top's
+own M5 grid, and the M9 straps sit on the M8 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 14 58
+
+   * - layer
+     - direction
+     - width
+     - position of the strap centres
+   * - M8
+     - horizontal
+     - 1.0 um
+     - ``VSS`` at y = 7.02 um plus multiples of 10.8 um, ``VDD`` 5.4 um
+       above each, across the whole core
+   * - M8
+     - horizontal
+     - 0.48 um
+     - one pair 0.9 um apart over the rows of each channel between tile
+       rows and of the south strip (``VSS`` at y = 3.87 um, ``VDD`` at
+       4.77 um, and so on at the 64.8 um row pitch)
+   * - M9
+     - vertical
+     - 1.6 um
+     - ``VSS`` at x = 5 um plus multiples of 10 um, ``VDD`` at multiples of
+       10 um from x = 10 um, from y = 2.151 to 272.169 um
+
+The static IR drop was analysed with each net fed only at bump sites, not
+over every M9 strap. The sites of each net lie on a 50 um grid, and the
+grids of the two nets are 25 um apart in both directions. The chip's bumps,
+or the chip grid that joins the M9 straps, must feed each net at least at
+these sites:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 38 38
+
+   * - net
+     - sites
+     - x (um)
+     - y (um)
+   * - ``VDD``
+     - 30
+     - 10, 60, 110, 160, 210, 260
+     - 35, 85, 135, 185, 235
+   * - ``VSS``
+     - 30
+     - 35, 85, 135, 185, 235
+     - 10, 60, 110, 160, 210, 260
+
+Each site lies on an M9 strap of its own net and feeds that strap over the
+16 um length of a pad centred on the site. A coarser feed was not analysed.
+
+The drop limit of 3% per rail is shared as 1% in the tile and 2% at the
+top, because the drops of the two levels add. The sign-off command analyses
+the drop with the currents of the bench's workload at the typical corner,
+and gives it as a share of the 0.7 V supply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 30 36
+
+   * - level
+     - share
+     - worst drop
+     - run
+   * - ``xtc_tile``
+     - 1%
+     - 0.179% (1.25 mV)
+     - tile-so-6
+   * - ``xtc_top``
+     - 2%
+     - 1.38% (9.66 mV)
+     - top-so-4, on the layout of run top-8
+   * - both levels
+     - 3%
+     - 1.56%
+     -
+
+The macro draws 142.6 mW in the workload at the typical corner, 129.9 mW of
+it in the tiles (run top-so-4).
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 22 18 48
+   :widths: 12 22 22 44
 
    * - clock
      - source
      - pin
-     - notes
+     - use
    * - ``clk``
      - PHY PLL, half the symbol rate
-     - south edge, west end
-     - 1.0 ns in functional mode. The block's tree is balanced to a mean
-       insertion delay, and the neighbours' retiming flops must be balanced
-       to the same arrival.
+     - south edge, at the southwest corner
+     - 1.0 ns in functional mode, the canceller and the core side of the
+       mailbox
    * - ``hclk``
      - fabric clock
      - north edge
-     - 4.0 ns, asynchronous to ``clk``. It serves the AHB-Lite slave only.
+     - 4.0 ns, asynchronous to ``clk``, the AHB-Lite slave only
 
 In shift mode both clocks run at 4.0 ns. ``clk`` may be stopped while
 ``rst_n`` is low, and the AHB-Lite slave still answers, with the core
 reported as not ready.
 
+``clk`` is carried from the corner pin by a balanced trunk to the die
+centre and an H-tree to the tiles and the top's register groups. The
+limits are 600 ps of insertion delay and 100 ps of skew over every
+register on ``clk``, tiles included. Measured on late arrivals with 5% OCV,
+the whole array gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - corner
+     - insertion delay
+     - skew
+     - registers
+   * - SS
+     - 518.6 ps
+     - 77.8 ps
+     - 25,862
+   * - FF
+     - 310.5 ps
+     - 35.5 ps
+     - 25,862
+
+Port registers
+~~~~~~~~~~~~~~
+
+The port registers are the registers that an input port reaches through
+combinational logic alone, and the registers that drive an output port
+through combinational logic alone. The neighbours' retiming flops must be
+balanced to their mean arrival. The figures below are the clock arrival at
+their clock pins from the clock pin of the macro, taken midway between the
+early and the late arrival so that the 5% OCV drops out, in flat timing of
+the routed top and tile netlists with each tile copy's own parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 12 24 24
+
+   * - clock
+     - registers behind
+     - count
+     - SS min / mean / max (ps)
+     - FF min / mean / max (ps)
+   * - ``clk``
+     - ``adc_*``, ``tx_*``
+     - 114
+     - 427.7 / 434.3 / 438.7
+     - 263.4 / 267.2 / 270.4
+   * - ``clk``
+     - ``err_*``
+     - 9
+     - 415.1 / 431.5 / 437.9
+     - 255.6 / 263.7 / 267.1
+   * - ``clk``
+     - ``out_*``
+     - 97
+     - 409.6 / 426.5 / 434.4
+     - 254.5 / 264.7 / 270.3
+   * - ``clk``
+     - all ports
+     - 220
+     - 409.6 / 430.7 / 438.7
+     - 254.5 / 266.0 / 270.4
+   * - ``clk``
+     - the top's own registers, all
+     - 2,374
+     - mean 432.0
+     - mean 268.8
+   * - ``hclk``
+     - AHB-Lite inputs and ``hresetn``
+     - 84
+     - 97.8 / 104.9 / 110.4
+     - 52.5 / 57.9 / 63.2
+   * - ``hclk``
+     - AHB-Lite outputs
+     - 56
+     - 98.4 / 107.3 / 110.4
+     - 53.2 / 60.0 / 63.2
+   * - ``hclk``
+     - all ports
+     - 86
+     - 97.8 / 104.8 / 110.4
+     - 52.5 / 57.8 / 63.2
+
+The port registers of ``clk`` spread over 29.1 ps at SS and 15.9 ps at FF,
+and those of ``hclk`` over 12.6 ps and 10.7 ps. The figures come from
+``make top-clock-check``, which finds the port registers by the fan-out
+cones of the input ports and the fan-in cones of the output ports, and
+fails when a group of ports reaches no register.
+
 Resets
 ------
 
 At power-up both resets are asserted and both clocks are started.
-``hresetn`` must be released on a rising edge of ``hclk``. ``rst_n`` may be
-released at any time with ``clk`` running, and must have been low for at
-least 12 ns with ``clk`` running. A normal start is:
+``hresetn`` is the fabric domain's synchronous reset and must be released
+on a rising edge of ``hclk``.
+
+``rst_n`` is asynchronous. It must stay low for at least 12 ns with ``clk``
+running throughout, and may be released at any time. Counting the rising
+edges of ``clk`` after ``rst_n`` rises from 1, inputs on ``tx``, ``adc``
+and ``err`` at edges 1 to 6 are ignored, and edge 7 can go either way
+because ``rst_n`` can rise inside the setup window of the first
+synchronizer flop. The full rules, with what each reset alone clears, are
+in the document Interface, section Resets.
+
+A normal start is:
 
 1. Release ``hresetn``. The first AHB transfer after it is accepted.
 2. Release ``rst_n``. Send nothing valid on ``tx``, ``adc`` and ``err``
@@ -59,100 +335,65 @@ canceller's state and configuration and leaves the AHB registers as they
 are. A fabric reset clears the AHB registers and the mailbox, and the
 canceller goes on cancelling and adapting. Software learns of a core reset
 from the sticky CORE_RESET bit and must then reload whatever it had written.
-The full rules are in the document Interface, section Resets.
-
-Mode pins
----------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 18 64
-
-   * - mode
-     - ``scan_en``, ``test_mode``
-     - effect
-   * - functional
-     - 0, 0
-     - ``scan_in`` is ignored
-   * - shift
-     - 1, 1
-     - every flop shifts, clock gates are open, and the synchronized core
-       resets are held inactive
-
-Scan chains
------------
-
-The macro has 108 chains on ``scan_in[107:0]`` and ``scan_out[107:0]``, each
-of at most 250 flops and one clock. Within a chain the flops are ordered by
-location after the first global placement, so the order is read from the
-delivered netlist and is not fixed in advance.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 14 66
-
-   * - chain
-     - clock
-     - contents
-   * - 6t+i
-     - ``clk``
-     - chain *i* (0 to 5) of tile *t* = 4v + a
-   * - 96 to 106
-     - ``clk``
-     - the top's own core flops
-   * - 107
-     - ``hclk``
-     - the top's own fabric flops
-
-Power
------
-
-The supply nets are ``VDD`` and ``VSS``. The macro's supply pins are its M9
-straps, which run over the whole die with the M8 straps beneath them. The
-static IR drop is analysed with bumps at a 50 um pitch per net, 30 a net on
-grids centred on the die (VDD from x = 10 um, y = 35 um, VSS from
-x = 35 um, y = 10 um), each feeding its M9 strap along a 16 um pad, so the
-chip's bumps or grid must reach the macro at that density. Within the
-macro the drop stays under 3% of the supply, 1% in the tile and 2% at the
-top. The tile's supply pins are on M5.
-
-The macro uses M1 to M7 for its signals and M8 and M9 for its grid, and no
-chip signal may cross it.
-
-Hand-off views
---------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - view
-     - contents
-   * - GDS
-     - the merged layout of ``xtc_top`` with the tile and the kit's cells
-   * - LEF
-     - the abstract of ``xtc_top``, with pins on their edges, supply pins on
-       M9 and obstructions on M1 to M9
-   * - Liberty
-     - timing views of ``xtc_top`` for the SS and FF corners, in functional
-       mode
-   * - netlist
-     - the routed Verilog netlist of ``xtc_top`` and ``xtc_tile``, with the
-       scan chains stitched
-   * - SPEF
-     - parasitics of the routed top and tile, for each corner
-   * - SDC
-     - the constraints of the functional and shift modes
 
 Port timing
 -----------
 
-The input and output delays of the specification, section Timing budgets,
-count from the mean arrival of ``clk`` at the port registers, not from the
-clock pin. The integrator must balance the neighbours' retiming flops to
-that arrival, which is at most 600 ps after the pin. The measured insertion
-delay and skew are given with the hand-off views. The AHB-Lite ports are
-timed against ``hclk`` in the same way.
+The input and output delays of the functional mode count from the mean
+clock arrival at the registers, not from the clock pin. The constraints
+take as their reference the register of the top whose arrival is nearest
+the mean of the top's own registers on that clock (432.0 ps for ``clk`` at
+SS in the table above). The port registers lie within 22.4 ps of that mean
+at SS. The minimum delays of 0 mean that a neighbour's data must not change
+before the clock reaches that reference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - ports
+     - clock
+     - input delay, max / min
+     - output delay, max / min
+   * - ``adc_*``, ``tx_*``
+     - ``clk``
+     - 450 / 0 ps
+     -
+   * - ``err_*``
+     - ``clk``
+     - 550 / 0 ps
+     -
+   * - ``out_*``
+     - ``clk``
+     -
+     - 500 / 0 ps
+   * - AHB-Lite inputs, ``hresetn``
+     - ``hclk``
+     - 1.6 / 0 ns
+     -
+   * - AHB-Lite outputs
+     - ``hclk``
+     -
+     - 1.6 / 0 ns
+   * - ``scan_in[106:0]``, ``scan_out[106:0]``
+     - ``clk``
+     - 200 / 0 ps, 800 / 0 ps in shift mode
+     - 200 / 0 ps, 800 / 0 ps in shift mode
+   * - ``scan_in[107]``, ``scan_out[107]``
+     - ``hclk``
+     - 800 / 0 ps
+     - 800 / 0 ps
+
+Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded
+with 5 fF in the macro's own timing. Shift mode keeps the budgets of the
+functional ports. ``rst_n`` has only a maximum delay of 1.0 ns to its
+synchronizers, and ``scan_en`` and ``test_mode`` are held constant in each
+mode. The derivation of the budgets is in the document Specification,
+section Timing budgets.
+
+The timing views time every port against the clock pin, with the macro's
+own insertion delay inside their arcs, so a chip's timer that reads the
+views sees the effect of the neighbours' balance directly.
 
 Mailbox software sequences
 --------------------------
@@ -162,7 +403,8 @@ MB_STATUS reads 0. A write of MB_CMD while BUSY is set, or while
 CORE_NOT_READY is set, gets an ERROR response and has no effect, so software
 polls for BUSY low first. After each command software checks DONE. ABORTED
 means that a core reset withdrew the command, and the command must be issued
-again once the core is ready.
+again once the core is ready. TAPS is 28, so each tile holds its
+coefficients at addresses 0 to 27.
 
 Load a coefficient:
 
@@ -196,15 +438,212 @@ Set ERR_LAG:
 The wait lets the sign history in each tile refill at the new lag. Updates
 made before it is refilled would mix the old and new lag.
 
+Scan
+----
+
+Every flop is a scan flop. The macro has 108 chains on ``scan_in[107:0]``
+and ``scan_out[107:0]``, each of at most 250 flops and one clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 44 30
+
+   * - chain
+     - clock
+     - contents
+     - flops
+   * - 6t + i
+     - ``clk``
+     - chain *i* (0 to 5) of tile *t* = 4v + a
+     - 244 or 245
+   * - 96 to 106
+     - ``clk``
+     - the top's own core flops
+     - 215 or 216
+   * - 107
+     - ``hclk``
+     - the top's own fabric flops
+     - 90
+
+The flops of a chain are ordered by location after the first global
+placement, so the order is read from the delivered netlist and is not fixed
+in advance. The kit's scan flop has only an inverting output, which feeds
+the next flop's scan input. Each flop therefore holds the shifted bit
+inverted from its predecessor, and a chain of odd length inverts the data
+from ``scan_in`` to ``scan_out``. Test patterns must take the order and
+the polarity of every flop from the delivered netlist.
+
+Mode pins
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - mode
+     - ``scan_en``, ``test_mode``
+     - effect
+   * - functional
+     - 0, 0
+     - ``scan_in`` is ignored
+   * - shift
+     - 1, 1
+     - every flop shifts, clock gates are open, and the synchronized core
+       resets are held inactive
+   * - capture
+     - 0, 1
+     - flops load their functional inputs, the clock gates follow their
+       own enables, and the synchronized core resets are held inactive
+
+To shift, hold ``test_mode`` and ``scan_en`` high and pulse ``clk`` and
+``hclk`` at 4.0 ns. To capture, lower ``scan_en`` with ``test_mode`` still
+high, pulse the clocks, and raise ``scan_en`` again before the next shift.
+The macro's own constraints do not time the switching of ``scan_en``, and
+the timing views carry its setup and hold arcs for the chip's timer.
+The functional and shift modes are timed. Capture has no constraints of its
+own, and its paths are the functional paths, timed at 1.0 ns on ``clk``
+and 4.0 ns on ``hclk``. Hold is not checked between ``clk`` and ``hclk``,
+so a capture that pulses both clocks in the same cycle must mask the flops
+that capture across the two domains.
+
+Hand-off views
+--------------
+
+``make handoff`` writes these views from the routed top and tile:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - view
+     - contents
+   * - GDS
+     - the merged layout of ``xtc_top`` with the 16 tiles and the kit's cells
+   * - LEF
+     - the abstract of ``xtc_top``: outline, signal pins as placed, ``VDD``
+       and ``VSS`` pins on the M8 and M9 straps, obstructions on M1 to M7
+   * - Liberty
+     - timing views of ``xtc_top`` at SS, TT and FF, with the tiles by their
+       own views, from the constraints without port drivers or case
+       analysis
+   * - netlist
+     - the routed Verilog netlists of ``xtc_top`` and ``xtc_tile``, with the
+       scan chains stitched
+   * - SPEF
+     - parasitics of the routed top and tile, one file for each corner, all
+       from the kit's single RC set
+   * - SDC
+     - the constraints of the functional and shift modes of both levels,
+       with every value resolved
+   * - manifest
+     - every file with its size and SHA-256
+
+The views of the current delivery were written from the layout of run
+top-8.
+
+Accuracy of the timing views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port arc of the timing views was compared with the routed top's own
+figure for the same port, edge and clock, with the view derated by the
+constraints' 5% as a chip's timer does (run record Top: hand-off views of
+the whole macro, section Timing views). ``make handoff`` fails on a
+difference over 10 ps at any port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ports
+     - figure
+     - largest difference at SS
+   * - ``adc_*``, ``tx_*``, ``err_*``
+     - setup, hold
+     - 0.0 ps
+   * - AHB-Lite inputs
+     - setup, hold
+     - 5.7 ps
+   * - ``scan_in``
+     - setup, hold
+     - 0.0 ps
+   * - ``out_*``
+     - clock to output
+     - 1.1 ps
+   * - AHB-Lite outputs
+     - clock to output
+     - 0.5 ps
+   * - ``scan_out``
+     - clock to output
+     - 1.1 ps
+
+Apart from the address-phase inputs of the AHB-Lite slave, every port
+agrees within 1.1 ps at SS, 0.9 ps at TT and 0.6 ps at FF, and the worst
+figure of each group lies on the pessimistic side or agrees. The arcs on ``rst_n``, ``scan_en`` and
+``test_mode`` and the 32 combinational arcs from ``hresetn``,
+``hwdata[12:8]`` and ``test_mode`` to ``hrdata[16:0]``, ``hreadyout`` and
+``hresp`` were not compared. The views leave out the clock-domain
+crossings' maximum delays.
+
+Flat timing of both routed netlists is the stricter analysis of the
+macro's inside. On the layout of run top-8 the sign-off command, which
+times the tiles by their views, gave +34.9 ps of setup at SS and +10.6 ps
+of hold at FF (run top-so-4), and flat timing gave +28.2 ps and +10.6 ps.
+On paths between registers into and out of a tile, the views read at most
+0.8 ps more slack than flat timing. Flat timing counts the tiles' registers
+in the mean clock arrival from which the port budgets start, so it reads
+up to 70 ps less slack than sign-off on paths at the ports. The
+path-by-path comparison is in the run record Tile: constraints against
+flat timing.
+
+.. include:: stage_slack.rst
+
+The table above comes from ``make top-stage-slack`` on the routed layout of
+run top-8.
+
+Verification
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 44 24
+
+   * - check
+     - result
+     - run
+   * - sign-off command, tile
+     - SIGNOFF PASS
+     - tile-so-6
+   * - sign-off command, top
+     - SIGNOFF PASS
+     - top-so-4
+   * - DRC of the top
+     - no violation outside the classes that stock blocks also show, in
+       the 157 of 784 windows that the sign-off command draws by default
+       and in the draws of three further seeds
+     - top-so-4, drc-seed-1 to drc-seed-3
+   * - LVS
+     - passes, with the tiles traced only to their pins
+     - top-so-4
+   * - flat timing of both routed netlists
+     - +28.2 ps setup at SS, +27.4 ps hold at SS, +10.6 ps hold at FF
+     - top-8
+   * - clock array and port registers
+     - 518.6 ps insertion and 77.8 ps skew at SS, figures as in Clocks
+     - top-8
+   * - scan shift simulation
+     - passes through all 108 chains
+     - top-8
+   * - hand-off views
+     - abstract, read-back of the SDC and port arcs within 10 ps
+     - top-8
+
+The kit has no antenna rules, so no antenna check was made. The views have
+not been read by a chip-level flow.
+
 Open items
 ----------
 
-- Both levels give SIGNOFF PASS from a clean checkout (``make signoff``),
-  with the top's static drop at 1.35% of its 2% share. The DRC deck runs
-  on a sample of the top's windows, and LVS traces the tiles only to their
-  pins.
-- The hand-off views of the tile (GDS, LEF, Liberty for the slow, typical
-  and fast corners) are built by ``make tile-views``, and the top's GDS and
-  database by ``make top-final``. No Liberty view of the whole macro is
-  written yet.
-- TAPS is 28, so each tile holds 28 coefficients at addresses 0 to 27.
+- The DRC of the top covers a sample of its 784 windows (run record Top:
+  DRC over further draws gives how many), and LVS traces the tiles only to
+  their pins.
+- Only the R0 placement of the macro was analysed.
