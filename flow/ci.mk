@@ -17,8 +17,10 @@ CI_TARGETS := model-test function-top function-tile $(CI_TARGETS) tile-views top
 # every level from its sources to GDS, then the sign-off command and the
 # project's own checks; the tile first, because the top's level check reads
 # the tile's report
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff: tile-views top-final
-	signoff run signoff/xtc_tile.toml
-	$(MAKE) --no-print-directory check-fanout check-vt scan-shift-tile scan-shift-top top-clock-check top-flat-timing top-stage-slack top-check-floorplan top-check-sources
-	signoff run signoff/xtc_top.toml
+	signoff run signoff/xtc_tile.toml $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory check-fanout check-vt scan-shift-tile scan-shift-top top-clock-check top-flat-timing top-stage-slack top-hier-flat top-check-floorplan top-check-sources handoff
+	signoff run signoff/xtc_top.toml $(SIGNOFF_FLAGS)
