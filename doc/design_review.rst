@@ -127,7 +127,7 @@ that gave it.
        outcomes.
      - floorplan check script ``scripts/check_floorplan.py`` (tile
        utilization, channel width, outline ratio)
-     - passes, 15 of 15 checks on the placed top (run top-E)
+     - passes, 15 of 15 checks on the placed top (runs top-E and top-8)
    * - R10
      - medium
      - Four tile chains of 250 hold 1,000 flops. The tile has about 970 flops
@@ -137,7 +137,8 @@ that gave it.
        its own twelve.
      - scan chain script ``scripts/check_scan.py`` and the scan shift
        simulation at both levels
-     - passes: six tile chains of 244 or 245 flops, 108 chains shifted through the routed top
+     - passes: six tile chains of 244 or 245 flops, 108 chains shifted
+       through the routed top (run top-8)
    * - R11
      - medium
      - ``out_data`` is timed against an ideal clock at the pins. The port
@@ -148,7 +149,8 @@ that gave it.
        (at_mean_arrival), matching the neighbours' balanced retiming flops.
      - sign-off timing checks ``sdc``, ``clocks`` and ``slack`` at both
        corners
-     - tile: passes in its whole sign-off (run tile-so-4); top: the timing group passes (c19f1e9), whole sign-off not run
+     - passes in the whole sign-off of both levels (runs tile-so-6 and
+       top-so-4)
    * - S1
      - low
      - The plan misstated how many full-scale products the 21-bit partial
@@ -164,7 +166,9 @@ that gave it.
        M6 and repeaters in the channels.
      - sign-off timing checks ``slack`` at both corners, and flat timing of
        the routed top
-     - flat timing of the routed top passes, hop stage +13.0 ps at SS (top-3); top sign-off not run
+     - passes: the top's sign-off (run top-so-4), and flat timing of the
+       routed top with the hop stage at +32.1 ps at SS (run top-8, per-stage
+       table)
    * - S3
      - low
      - The plan did not register and copy the configuration bus at the
@@ -172,7 +176,8 @@ that gave it.
      - The bus is registered at the tile's edge and copied in a registered
        fan-out tree.
      - register fan-out script on the routed tile
-     - passes, worst register 24 loads on the routed tile (6376011)
+     - passes, worst register 24 loads on the routed tile (6376011, and
+       run tile-so-6)
    * - S4
      - low
      - The plan gave zero wait states without limiting them to OKAY
@@ -265,5 +270,5 @@ their own. Column 3's hop stage also subtracts its partial sum from the
 scaled ADC sample, which shortens stage 8 and keeps the latency at 9
 (specification, section Pipeline); the flat timing of the routed top
 covers the path. TAPS is 28, the top of the accepted range, because the
-placed tile is far below the planned 26,000 cells (specification, section
-TAPS). The bench runs at 28 taps.
+placed tile is far below the planned 26,000 cells (specification, sections
+TAPS and Cell counts as built). The bench runs at 28 taps.
