@@ -405,6 +405,42 @@ fill. The record named in the last column gives the paths and the fix.
      - 16,977
      - 2,387.1
      - tile-context
+   * - drc-seed-1
+     - c682395
+     - xtc_top
+     - DRC, seed 1 (PASS)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 16,977
+     - -
+     - top-drc
+   * - drc-seed-2
+     - c682395
+     - xtc_top
+     - DRC, seed 2 (PASS)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 16,977
+     - -
+     - top-drc
+   * - drc-seed-3
+     - c682395
+     - xtc_top
+     - DRC, seed 3 (PASS)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 16,977
+     - -
+     - top-drc
 
 Runs marked draft used the top's RTL while it was being written, before it
 was first committed.
