@@ -64,7 +64,7 @@
     "data": [
       "tests/cases/channel.hex"
     ],
-    "seconds": 58,
+    "seconds": 32,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

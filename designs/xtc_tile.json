@@ -52,7 +52,7 @@
     "data": [
       "tests/cases/channel.hex"
     ],
-    "seconds": 64,
+    "seconds": 32,
     "timescale": "1ns/1ps",
     "instance": "dut.g_victim[0].g_aggressor[0].u_tile",
     "plusargs": [

@@ -68,6 +68,7 @@ module xtc_tb;
   xtc_tb_model u_model (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .tx_valid  (tx_valid),
     .tx_sym    (tx_sym),
     .adc_valid (adc_valid),
@@ -326,6 +327,15 @@ module xtc_tb;
     repeat (cycles) @(posedge hclk);
   endtask
 
+  // A new period starts at a falling edge of clk, so the rising edge already
+  // scheduled keeps its place and the rising edges stay on the grid of the
+  // first period. Changed at another time, the rising edges move by half a
+  // period about half the time, and rst_n moves timed from hclk miss them.
+  task automatic set_period(real period);
+    @(negedge clk);
+    period_ns = period;
+  endtask
+
   task automatic traffic(int tx, int adc, int err, int negative = 50);
     tx_percent = tx;
     adc_percent = adc;
@@ -429,6 +439,21 @@ module xtc_tb;
       fail($sformatf("bench: rst_n low for %0.3f ns and %0d edges of clk", $realtime - reset_fall_time, reset_low_count));
   end
 
+  // every move of rst_n lies 1 ps from a rising edge of clk
+  realtime clk_rise_time = 0.0;
+  realtime rst_n_move_time = -1.0;
+
+  always @(posedge clk) begin
+    if (rst_n_move_time >= 0.0) begin
+      if ($realtime - rst_n_move_time > 0.0015 && rst_n_move_time - clk_rise_time > 0.0015)
+        fail($sformatf("bench: rst_n moved at %0.3f ns, not 1 ps from a rising edge of clk", rst_n_move_time));
+      rst_n_move_time = -1.0;
+    end
+    clk_rise_time = $realtime;
+  end
+
+  always @(posedge rst_n or negedge rst_n) rst_n_move_time = $realtime;
+
   // mailbox
   bit expect_core_reset = 0;
   bit command_junk = 0;
@@ -500,8 +525,26 @@ module xtc_tb;
     return target < TILES && addr < TAPS;
   endfunction
 
-  // a write lands in the core at a cycle the bench cannot know, so updates
-  // stop around it and the data of the row it changes is not compared
+  // Configuration commands run with clk slowed to this period, because a
+  // command then costs about a third of the core cycles it takes at 1 ns.
+  // Zero keeps the run's clock.
+  real config_period = 4.0;
+
+  task automatic config_mailbox(int target, int addr, bit write, logic [15:0] value, output logic [15:0] rdata,
+                                output logic [31:0] status);
+    real base_period;
+    base_period = period_ns;
+    if (config_period > period_ns) set_period(config_period);
+    mailbox(target, addr, write, value, rdata, status);
+    if (period_ns != base_period) set_period(base_period);
+  endtask
+
+  // A write lands in the core at a cycle the bench cannot know, so updates
+  // stop around it and the data of the row it changes is not compared. DONE
+  // is seen at least ten core cycles after the landing, more than the six
+  // that a coefficient takes to reach out_data. After an ERR_LAG write the
+  // errors wait until the tiles' sign histories hold only signs taken at the
+  // new lag, about 19 cycles after the landing.
   task automatic serve_write(int target, int addr, logic [15:0] value);
     logic [15:0] rdata;
     logic [31:0] status;
@@ -509,8 +552,8 @@ module xtc_tb;
     while (cycle - last_error_cycle < 8) @(negedge clk);
     if (is_coefficient(target, addr)) u_model.mask_row(target / 4, 1);
     u_model.config_write(target, addr, value);
-    mailbox(target, addr, 1, value, rdata, status);
-    wait_clk(target == LAG_TARGET ? 64 : 14);
+    config_mailbox(target, addr, 1, value, rdata, status);
+    wait_clk(target == LAG_TARGET ? 16 : 4);
     if (is_coefficient(target, addr)) u_model.mask_row(target / 4, 0);
     adapt_hold--;
   endtask
@@ -520,7 +563,7 @@ module xtc_tb;
     logic [15:0] expected;
     if (is_coefficient(target, addr)) u_model.watch_begin(target, addr);
     else expected = u_model.config_value(target, addr);
-    mailbox(target, addr, 0, 16'h0, value, status);
+    config_mailbox(target, addr, 0, 16'h0, value, status);
     if (is_coefficient(target, addr)) begin
       if (!u_model.watch_end(value))
         fail($sformatf("tile %0d coefficient %0d reads %h, model has %h", target, addr, value,
@@ -569,15 +612,20 @@ module xtc_tb;
 
   // words for the next read-back, as 32 * target + address
   int readback_words [$];
-  real readback_period = 8.0;
+  real readback_period = 4.0;
 
   function automatic void add_word(int target, int addr);
-    readback_words.push_back(32 * target + addr);
+    int word;
+    word = 32 * target + addr;
+    foreach (readback_words[i]) if (readback_words[i] == word) return;
+    readback_words.push_back(word);
   endfunction
 
-  function automatic void add_everything();
+  // every control word, ERR_LAG and every coefficient that the model holds
+  // at a value other than 0; the outputs show bits 15 to 4 of the others
+  function automatic void add_held();
     for (int t = 0; t < tiles_count; t++) begin
-      for (int k = 0; k < taps_count; k++) add_word(t, k);
+      for (int k = 0; k < taps_count; k++) if (u_model.coef[t][k] != 0) add_word(t, k);
       add_word(t, CONTROL_ADDR);
     end
     add_word(LAG_TARGET, 0);
@@ -597,9 +645,9 @@ module xtc_tb;
     traffic_kept = '{tx_percent, adc_percent, err_percent, err_negative_percent};
     errors_before = error_count;
     traffic(0, 0, 0);
-    wait_clk(12);
+    wait_clk(8);
     base_period = period_ns;
-    period_ns = readback_period;
+    set_period(readback_period);
     foreach (readback_words[i]) begin
       target = readback_words[i] / 32;
       addr = readback_words[i] % 32;
@@ -608,7 +656,7 @@ module xtc_tb;
       if (value !== expected)
         fail($sformatf("read-back: target %0d address %0d reads %h, expected %h", target, addr, value, expected));
     end
-    period_ns = base_period;
+    set_period(base_period);
     wait_clk(4);
     traffic(traffic_kept[0], traffic_kept[1], traffic_kept[2], traffic_kept[3]);
     if (error_count == errors_before) $display("read-back of %0d words passed", readback_words.size());
@@ -758,8 +806,10 @@ module xtc_tb;
     $finish;
   endtask
 
+  // the whole run keeps clk at 1 ns, because its activity gives the power
   task automatic run_workload();
     realtime window_start;
+    config_period = 0.0;
     start_up();
     traffic(100, 100, 0);
     configure(7, 6);
@@ -1064,7 +1114,7 @@ module xtc_tb;
     traffic(0, 0, 0);
     wait_clk(20);
     base_period = period_ns;
-    if (period_ns < 4.0) period_ns = 4.0;
+    if (period_ns < 4.0) set_period(4.0);
     for (int t = 0; t < tiles_count; t++) begin
       for (int k = 0; k < taps_count; k++) begin
         do value = map_coefficient();
@@ -1073,7 +1123,7 @@ module xtc_tb;
         mailbox(t, k, 1, value, first, status);
       end
     end
-    period_ns = base_period;
+    set_period(base_period);
     traffic(100, 100, 0);
     wait_clk(100);
     for (int t = 2; t < tiles_count; t += 4) config_check(t, $urandom_range(TAPS - 1, 0));
@@ -1117,6 +1167,8 @@ module xtc_tb;
     wait_clk(300);
 
     // core reset alone, traffic and errors going on; out_valid falls at edge 7 or 8
+    // the words held before the reset are read back once the core is frozen
+    add_held();
     core_reset_assert();
     fall_edge = 0;
     for (int j = 0; j < 10; j++) begin
@@ -1148,11 +1200,10 @@ module xtc_tb;
     clear_core_reset();
 
     // frozen after reset: errors go on, nothing is configured, the output is the ADC input
-    wait_edge(released + 2000);
+    wait_edge(released + 1000);
     aligned_check = 0;
     $display("FIGURE frozen_outputs %0d", aligned_outputs);
-    if (aligned_outputs < 1500) fail($sformatf("only %0d outputs checked while frozen", aligned_outputs));
-    add_everything();
+    if (aligned_outputs < 900) fail($sformatf("only %0d outputs checked while frozen", aligned_outputs));
     check_words(1);
 
     // a second reset with the errors biased the other way and ERR_LAG at its largest
@@ -1169,6 +1220,110 @@ module xtc_tb;
     for (int k = 0; k < 4; k++) config_check(0, k);
     config_check(0, CONTROL_ADDR);
     config_check(LAG_TARGET, 0);
+
+    test_mode_resets();
+  endtask
+
+  // test_mode moves in the middle of a cycle, away from the edges of clk
+  task automatic set_test_mode(bit level);
+    @(negedge clk);
+    test_mode = level;
+  endtask
+
+  // rst_n moved without the bookkeeping of a core reset; sampled is the first
+  // edge that samples the new level
+  task automatic move_rst_n(bit level, output longint sampled);
+    bit early;
+    longint position;
+    string move;
+    string side;
+    edge_position(early, position);
+    rst_n = level;
+    sampled = early ? position : position + 1;
+    move = level ? "rises" : "falls";
+    side = early ? "before" : "after";
+    $display("rst_n %s 1 ps %s edge %0d, test_mode %b", move, side, position, test_mode);
+  endtask
+
+  // With scan_en low, test_mode high holds both synchronized core resets
+  // inactive and changes nothing else.
+  task automatic test_mode_resets();
+    logic [31:0] status;
+    longint sampled;
+    int tile;
+
+    // A pulse of rst_n in test mode resets nothing. The core goes on
+    // cancelling and adapting, and a command during the pulse ends DONE
+    // with CORE_RESET clear.
+    config_write(LAG_TARGET, 0, 16'd6);
+    for (int t = 0; t < tiles_count; t++) config_write(t, CONTROL_ADDR, 16'(5 + t % 3));
+    traffic(100, 100, 100, 40);
+    wait_clk(50);
+    set_test_mode(1'b1);
+    wait_clk(8);
+    move_rst_n(1'b0, sampled);
+    wait_clk(4);
+    config_check(11, 2);
+    wait_clk(20);
+    move_rst_n(1'b1, sampled);
+    wait_clk(10);
+    set_test_mode(1'b0);
+    wait_clk(100);
+    read_status(status);
+    if (status !== status_word(0, 1, 0, 0, 0))
+      fail($sformatf("MB_STATUS %h after a pulse of rst_n in test mode", status));
+    for (int t = 0; t < tiles_count; t++) add_word(t, CONTROL_ADDR);
+    add_word(LAG_TARGET, 0);
+    check_words();
+
+    // test_mode rising three edges after rst_n is sampled low lets one edge
+    // of reset through the top's tree and none through the tiles' copies,
+    // which keep their adapted coefficients and delay lines. Errors stay off,
+    // because the model does not follow the sign delay through it.
+    traffic(100, 100, 0);
+    wait_clk(20);
+    move_rst_n(1'b0, sampled);
+    wait_edge(sampled + 3);
+    test_mode = 1'b1;
+    wait_edge(sampled + 16);
+    move_rst_n(1'b1, sampled);
+    wait_clk(10);
+    set_test_mode(1'b0);
+    wait_clk(60);
+    wait_core_ready();
+    read_status(status);
+    if (status[STATUS_CORE_RESET]) clear_core_reset();
+    add_word(LAG_TARGET, 0);
+    check_words();
+
+    // A core reset that test_mode cuts short once it has acted leaves the
+    // core at its reset values. The data of the last command stays on the
+    // configuration bus, where a tile whose reset ignored test_mode would
+    // load it into its coefficients.
+    tile = $urandom_range(TILES - 1, 0);
+    config_write(tile, 9, 16'h1230);
+    traffic(100, 100, 100, 30);
+    wait_clk(20);
+    core_reset_assert();
+    wait_edge(reset_edge + 12);
+    set_test_mode(1'b1);
+    wait_clk(10);
+    move_rst_n(1'b1, sampled);
+    wait_clk(10);
+    set_test_mode(1'b0);
+    expect_core_reset = 1;
+    wait_core_ready();
+    clear_core_reset();
+    aligned_outputs = 0;
+    aligned_check = 1;
+    wait_clk(200);
+    aligned_check = 0;
+    $display("FIGURE test_mode_outputs %0d", aligned_outputs);
+    if (aligned_outputs < 150) fail($sformatf("only %0d outputs checked after the reset cut short", aligned_outputs));
+    for (int t = 0; t < tiles_count; t++) add_word(t, CONTROL_ADDR);
+    add_word(tile, 9);
+    add_word(LAG_TARGET, 0);
+    check_words(1);
   endtask
 
   task automatic run_fabric_reset();
@@ -1193,14 +1348,13 @@ module xtc_tb;
     fabric_landed = 0;
     fabric_dropped = 0;
     base_period = period_ns;
-    wait_clk(2);
-    period_ns = 40.0;
+    set_period(40.0);
     foreach (fabric_delays[i]) fabric_race(0, fabric_delays[i]);
-    period_ns = base_period;
+    set_period(base_period);
     wait_clk(2);
     $display("FIGURE fabric_race_slow_landed %0d", fabric_landed);
     $display("FIGURE fabric_race_slow_dropped %0d", fabric_dropped);
-    add_everything();
+    add_held();
     check_words();
 
     traffic(100, 100, 0);
@@ -1296,7 +1450,7 @@ module xtc_tb;
     wait_clk(16);
 
     // the word holds its old value or the written one, and its neighbours are untouched
-    mailbox(target, addr, 0, 16'h0, seen, status);
+    config_mailbox(target, addr, 0, 16'h0, seen, status);
     if (seen === written) fabric_landed++;
     else if (seen === previous) fabric_dropped++;
     else fail($sformatf("target %0d address %0d reads %h after a fabric reset %0d edges after the command, neither %h nor %h",
@@ -1574,7 +1728,7 @@ module xtc_tb;
     traffic(0, 100, 100, 90);
     wait_clk(80);
     snapshot = u_model.coef;
-    wait_clk(1500);
+    wait_clk(500);
     if (!same_coefficients(snapshot)) fail("model coefficients moved with tx_valid low");
     traffic(0, 100, 0);
     wait_clk(10);

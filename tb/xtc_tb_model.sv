@@ -3,6 +3,7 @@ module xtc_tb_model
 (
   input logic        clk,
   input logic        rst_n,
+  input logic        test_mode,
   input logic        tx_valid,
   input logic [31:0] tx_sym,
   input logic        adc_valid,
@@ -31,6 +32,7 @@ module xtc_tb_model
   int pending_term [8][TILES][TAPS];
 
   bit [5:0] reset_history = '1;
+  bit [2:0] test_history = '0;
   longint   edge_count = 0;
   bit       reset_seen = 0;
   int       reset_count = 0;
@@ -164,15 +166,31 @@ module xtc_tb_model
     for (int s = 0; s < samples_count; s++) data[12 * s +: 12] = 12'(expected[slot_index(edge_count - 8)][s]);
   endfunction
 
+  // A reset cut short by test_mode reaches the top's registers and not the
+  // tiles. The samples and symbols in the top's pipeline are lost and
+  // ERR_LAG is cleared. The sign delay is cleared too, which is not
+  // followed here, so the bench holds the errors off around such a reset.
+  function automatic void reset_top_only();
+    err_lag = 0;
+    tx_ok[slot_index(edge_count - 1)] = 0;
+    for (int d = 1; d <= 8; d++) adc_ok[slot_index(edge_count - d)] = 0;
+    pending_ok[int'((edge_count + 3) % 8)] = 0;
+  endfunction
+
   // Reset acts six edges after rst_n is first sampled low, as the
-  // synchronizer and reset tree of the RTL do. The interface leaves one
+  // synchronizer and reset tree of the RTL do, unless test_mode was high
+  // three edges before, where the tree leaves the synchronizer. In the tiles
+  // test_mode at the edge itself also holds it off. The interface leaves one
   // edge open at each end, so the bench sends nothing at edge 7 after a
   // release and the comparison at edge 7 after an assertion takes either.
   always @(posedge clk) begin
+    bit reset_top;
     bit reset_acts;
     int slot;
-    reset_acts = !reset_history[5];
+    reset_top = !reset_history[5] && !test_history[2];
+    reset_acts = reset_top && !test_mode;
     reset_history = {reset_history[4:0], rst_n};
+    test_history = {test_history[1:0], test_mode};
     edge_count++;
     slot = slot_index(edge_count);
     either_now = edge_count == either_edge;
@@ -187,13 +205,14 @@ module xtc_tb_model
       exp_data = '0;
     end else begin
       apply_update();
-      tx_ok[slot] = tx_valid;
+      if (reset_top) reset_top_only();
+      tx_ok[slot] = tx_valid && !reset_top;
       tx_code[slot] = tx_sym;
-      adc_ok[slot] = adc_valid;
+      adc_ok[slot] = adc_valid && !reset_top;
       adc_word[slot] = adc_data;
       if (edge_count >= 2 && adc_ok[slot_index(edge_count - 2)]) compute_output(edge_count - 2);
       output_due(exp_valid, exp_data);
-      if (err_valid) schedule_update(err_sign);
+      if (err_valid && !reset_top) schedule_update(err_sign);
       else pending_ok[int'((edge_count + 4) % 8)] = 0;
       if (either_now) begin
         other_valid = 0;
