@@ -1,10 +1,10 @@
 name,figure,value
-xtc_tile,bench_coefficient_error_max,6
+xtc_tile,bench_coefficient_error_max,7
 xtc_tile,bench_fabric_race_dropped,0
 xtc_tile,bench_fabric_race_landed,18
-xtc_tile,bench_fabric_race_slow_dropped,1
-xtc_tile,bench_fabric_race_slow_landed,5
-xtc_tile,bench_frozen_outputs,1970
+xtc_tile,bench_fabric_race_slow_dropped,2
+xtc_tile,bench_fabric_race_slow_landed,4
+xtc_tile,bench_frozen_outputs,971
 xtc_tile,bench_latency_cycles,9
 xtc_tile,bench_mailbox_busy_hclk,10
 xtc_tile,bench_minimum_aborted,8
@@ -14,30 +14,31 @@ xtc_tile,bench_read_load_hclk,5
 xtc_tile,bench_read_race_aborted,3
 xtc_tile,bench_read_race_done,10
 xtc_tile,bench_reset_fall_edge,7
-xtc_tile,bench_residual_mean,0.002
-xtc_tile,bench_residual_power,252
-xtc_tile,bench_residual_power_start,113578
+xtc_tile,bench_residual_mean,0.438
+xtc_tile,bench_residual_power,259.6
+xtc_tile,bench_residual_power_start,117363
 xtc_tile,bench_samples_per_cycle,8
-xtc_tile,bench_workload_end_ns,3549
-xtc_tile,bench_workload_start_ns,1549
-xtc_tile,cell_area_um2,2159.97
+xtc_tile,bench_test_mode_outputs,199
+xtc_tile,bench_workload_end_ns,3371
+xtc_tile,bench_workload_start_ns,1371
+xtc_tile,cell_area_um2,2143.14
 xtc_tile,core_area_um2,3401.22
 xtc_tile,die_area_um2,3657.83
 xtc_tile,excepted_endpoints,0
 xtc_tile,exceptions,2
-xtc_tile,hold_slack_ns,0.006826
+xtc_tile,hold_slack_ns,0.008481
 xtc_tile,period_ns,1
-xtc_tile,power_mw,8.03717
-xtc_tile,setup_slack_ns,0.035838
-xtc_tile,synth_cells,13402
+xtc_tile,power_mw,8.12149
+xtc_tile,setup_slack_ns,0.036762
+xtc_tile,synth_cells,13359
 xtc_tile,timed_endpoints,6114
-xtc_tile,wire_length_um,91826.1
-xtc_top,bench_coefficient_error_max,6
+xtc_tile,wire_length_um,92634.2
+xtc_top,bench_coefficient_error_max,7
 xtc_top,bench_fabric_race_dropped,0
 xtc_top,bench_fabric_race_landed,18
-xtc_top,bench_fabric_race_slow_dropped,1
-xtc_top,bench_fabric_race_slow_landed,5
-xtc_top,bench_frozen_outputs,1970
+xtc_top,bench_fabric_race_slow_dropped,2
+xtc_top,bench_fabric_race_slow_landed,4
+xtc_top,bench_frozen_outputs,971
 xtc_top,bench_latency_cycles,9
 xtc_top,bench_mailbox_busy_hclk,10
 xtc_top,bench_minimum_aborted,8
@@ -47,23 +48,24 @@ xtc_top,bench_read_load_hclk,5
 xtc_top,bench_read_race_aborted,3
 xtc_top,bench_read_race_done,10
 xtc_top,bench_reset_fall_edge,7
-xtc_top,bench_residual_mean,0.002
-xtc_top,bench_residual_power,252
-xtc_top,bench_residual_power_start,113578
+xtc_top,bench_residual_mean,0.438
+xtc_top,bench_residual_power,259.6
+xtc_top,bench_residual_power_start,117363
 xtc_top,bench_samples_per_cycle,8
-xtc_top,bench_workload_end_ns,3549
-xtc_top,bench_workload_start_ns,1549
-xtc_top,cell_area_um2,2364.5
+xtc_top,bench_test_mode_outputs,199
+xtc_top,bench_workload_end_ns,3371
+xtc_top,bench_workload_start_ns,1371
+xtc_top,cell_area_um2,2387.05
 xtc_top,core_area_um2,72433.4
 xtc_top,die_area_um2,74303.4
 xtc_top,excepted_endpoints,256
 xtc_top,exceptions,8
-xtc_top,hold_slack_ns,0.006942
+xtc_top,hold_slack_ns,0.010601
 xtc_top,latency_spread_cycles,0
 xtc_top,max_delays_ns,1
 xtc_top,period_ns,1
-xtc_top,power_mw,141.262
-xtc_top,setup_slack_ns,0.028538
-xtc_top,synth_cells,6567
+xtc_top,power_mw,142.579
+xtc_top,setup_slack_ns,0.034898
+xtc_top,synth_cells,6563
 xtc_top,timed_endpoints,11938
-xtc_top,wire_length_um,298179
+xtc_top,wire_length_um,304678
