@@ -441,6 +441,18 @@ fill. The record named in the last column gives the paths and the fix.
      - 16,977
      - -
      - top-drc
+   * - signoff-2
+     - 1485f1d
+     - both
+     - make signoff --release, clean checkout (PASS)
+     - +36.8 and +34.9
+     - 0
+     - +30.6 / +8.5 and +27.0 / +10.6
+     - 0
+     - 0
+     - 14,659 and 16,977
+     - 2,143.1 and 2,387.1
+     - release
 
 Runs marked draft used the top's RTL while it was being written, before it
 was first committed.
