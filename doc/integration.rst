@@ -611,11 +611,13 @@ Verification
      - result
      - run
    * - sign-off command, tile
-     - SIGNOFF PASS
-     - tile-so-6
+     - SIGNOFF PASS, also under the release bars from a clean checkout of
+       release 1.0
+     - tile-so-6, signoff-2
    * - sign-off command, top
-     - SIGNOFF PASS
-     - top-so-4
+     - SIGNOFF PASS, also under the release bars from a clean checkout of
+       release 1.0
+     - top-so-4, signoff-2
    * - DRC of the top
      - no violation outside the classes that stock blocks also show, in
        the 157 of 784 windows that the sign-off command draws by default
