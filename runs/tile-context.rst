@@ -100,7 +100,7 @@ extraction, sign-off figures the sign-off command's own.
      - +36.8 / +8.5 ps (45 ps uncertainty)
    * - top sign-off on the tile's views, setup SS / hold FF
      - +28.5 / +6.9 ps
-     - TOP_SETUP / TOP_HOLD ps
+     - +34.9 / +10.6 ps
    * - top flow report on the views, setup SS / hold SS / hold FF
      - +24.9 / +33.6 / +7.8 ps
      - +28.5 / +27.4 / +10.6 ps
