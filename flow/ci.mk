@@ -12,7 +12,7 @@ function-top:
 function-tile:
 	signoff run signoff/xtc_tile.toml --only lock,design,bench --out build/signoff/xtc_tile-function
 
-CI_TARGETS := model-test function-top function-tile $(CI_TARGETS) tile-views top-early top-check-floorplan top-check-sources
+CI_TARGETS := model-test function-top function-tile bench-full bench-full-fault $(CI_TARGETS) tile-views top-early top-check-floorplan top-check-sources
 
 # every level from its sources to GDS, then the sign-off command and the
 # project's own checks; the tile first, because the top's level check reads

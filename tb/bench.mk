@@ -11,10 +11,12 @@ define bench_verdict
 grep -q '^BENCH PASS$$' $(1) && ! grep -q 'BENCH FAIL' $(1)
 endef
 
+BENCH_VERILATE := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+  -j $(BENCH_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" --top-module xtc_tb -o xtc_tb
+
 $(BENCH_BUILD)/verilator/xtc_tb: $(BENCH_DESIGN) $(BENCH_FILES)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-	  -j $(BENCH_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
-	  --top-module xtc_tb --Mdir $(BENCH_BUILD)/verilator -o xtc_tb \
+	mkdir -p $(BENCH_BUILD)
+	$(BENCH_VERILATE) --Mdir $(BENCH_BUILD)/verilator \
 	  $(BENCH_CELLS) $(BENCH_DESIGN) $(BENCH_FILES) > $(BENCH_BUILD)/verilator.log 2>&1
 
 .PHONY: bench bench-sim xcheck
@@ -44,3 +46,53 @@ bench-sim: $(BENCH_BUILD)/files.f
 xcheck: $(BENCH_BUILD)/files.f
 	$(call SIM_RUN,$<,xtc_tb,$(BENCH_CELLS),+test=core_reset +period_ns=$(BENCH_PERIOD_NS)) > $(BENCH_BUILD)/xcheck.log 2>&1; \
 	$(call bench_verdict,$(BENCH_BUILD)/xcheck.log)
+
+# The full regression repeats the twelve runs with +full=1. BENCH_ROOT can
+# name a patched copy of the sources with a design.json of its own, and
+# such a copy needs its own BENCH_FULL_BUILD. The runs take the simulator
+# seed of the sign-off command's bench, so their figures compare with it.
+BENCH_ROOT := .
+BENCH_FULL_BUILD := build/bench_full
+BENCH_FULL_LOGS = $(BENCH_FULL_BUILD)/runs
+BENCH_FULL_ARGS := +full=1
+BENCH_FULL_SEED := +verilator+seed+1
+BENCH_FULL_SOURCES = $(shell cd $(BENCH_ROOT) 2>/dev/null && \
+  python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+BENCH_FULL_RUNS = $(shell cd $(BENCH_ROOT) 2>/dev/null && \
+  python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+
+$(BENCH_FULL_BUILD)/verilator/xtc_tb: $(addprefix $(BENCH_ROOT)/,$(BENCH_FULL_SOURCES))
+	mkdir -p $(BENCH_FULL_BUILD)
+	$(BENCH_VERILATE) --Mdir $(BENCH_FULL_BUILD)/verilator \
+	  $(BENCH_CELLS) $^ > $(BENCH_FULL_BUILD)/verilator.log 2>&1
+
+.PHONY: bench-full bench-full-fault
+bench-full: $(BENCH_FULL_BUILD)/verilator/xtc_tb
+	@test -n "$(BENCH_FULL_RUNS)" || { echo "no runs in $(BENCH_ROOT)/design.json"; exit 1; }
+	@mkdir -p $(BENCH_FULL_LOGS); failed=""; start=$$(date +%s); \
+	for run in $(BENCH_FULL_RUNS); do \
+	  log=$(abspath $(BENCH_FULL_LOGS))/run.$${run#+test=}.log; \
+	  (cd $(BENCH_ROOT) && $(abspath $<) $(BENCH_FULL_SEED) $$run $(BENCH_FULL_ARGS) +period_ns=$(BENCH_PERIOD_NS)) > $$log 2>&1; \
+	  if $(call bench_verdict,$$log); then echo "pass $$run"; else echo "FAIL $$run, see $$log"; failed="$$failed $$run"; fi; \
+	done; \
+	echo "runs took $$(( $$(date +%s) - start )) s"; \
+	awk '/^core cycles/ { core += $$3; hclk += $$6 } END { if (core) printf "core cycles %d, hclk cycles %d\n", core, hclk }' \
+	  $(foreach plusargs,$(BENCH_FULL_RUNS),$(BENCH_FULL_LOGS)/run.$(patsubst +test=%,%,$(plusargs)).log); \
+	test -z "$$failed"
+
+# A stray write of bits 3 to 0 into a coefficient at 0, patched into a copy
+# of the bench, must pass the fast set and fail the full read-back.
+BENCH_FAULT := tests/faults/stray_low_bits.patch
+BENCH_FAULT_BUILD := $(BENCH_FULL_BUILD)/fault
+
+bench-full-fault:
+	rm -rf $(BENCH_FAULT_BUILD)/src
+	mkdir -p $(BENCH_FAULT_BUILD)/src
+	cp -r design.json rtl tb tests $(BENCH_FAULT_BUILD)/src/
+	patch -s -d $(BENCH_FAULT_BUILD)/src -p1 < $(BENCH_FAULT)
+	$(MAKE) --no-print-directory bench-full BENCH_ROOT=$(BENCH_FAULT_BUILD)/src BENCH_FULL_BUILD=$(BENCH_FAULT_BUILD) \
+	  BENCH_FULL_LOGS=$(BENCH_FAULT_BUILD)/fast BENCH_FULL_ARGS=
+	! $(MAKE) --no-print-directory bench-full BENCH_ROOT=$(BENCH_FAULT_BUILD)/src BENCH_FULL_BUILD=$(BENCH_FAULT_BUILD) \
+	  BENCH_FULL_LOGS=$(BENCH_FAULT_BUILD)/full
+	grep '^BENCH PASS$$' $(BENCH_FAULT_BUILD)/fast/run.fabric_reset.log
+	grep 'read-back: target .* reads 000[1-9a-f], expected 0000' $(BENCH_FAULT_BUILD)/full/run.fabric_reset.log

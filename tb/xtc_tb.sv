@@ -610,6 +610,13 @@ module xtc_tb;
     return 16'h0000;
   endfunction
 
+  // +full=1, the full regression
+  function automatic bit full_regression();
+    int level = 0;
+    void'($value$plusargs("full=%d", level));
+    return level != 0;
+  endfunction
+
   // words for the next read-back, as 32 * target + address
   int readback_words [$];
   real readback_period = 4.0;
@@ -622,10 +629,13 @@ module xtc_tb;
   endfunction
 
   // every control word, ERR_LAG and every coefficient that the model holds
-  // at a value other than 0; the outputs show bits 15 to 4 of the others
+  // at a value other than 0; the outputs show bits 15 to 4 of the others,
+  // and the full regression reads those as well
   function automatic void add_held();
+    bit every_word;
+    every_word = full_regression();
     for (int t = 0; t < tiles_count; t++) begin
-      for (int k = 0; k < taps_count; k++) if (u_model.coef[t][k] != 0) add_word(t, k);
+      for (int k = 0; k < taps_count; k++) if (every_word || u_model.coef[t][k] != 0) add_word(t, k);
       add_word(t, CONTROL_ADDR);
     end
     add_word(LAG_TARGET, 0);
@@ -801,6 +811,7 @@ module xtc_tb;
     if (u_model.reset_seen == 0) fail("the core reset never acted");
     if (quiet_edge >= 0 && probe_count == 0) fail("no sample was sent at edge 8 after a release");
     if (busy_longest > 0) $display("FIGURE mailbox_busy_hclk %0d", busy_longest);
+    if (full_regression()) $display("core cycles %0d, hclk cycles %0d", u_model.edge_count, u_ahb.cycle_count);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", error_count);
     $finish;
@@ -1151,6 +1162,8 @@ module xtc_tb;
     logic [15:0] value;
     longint released;
     int fall_edge;
+    int frozen_cycles;
+    frozen_cycles = full_regression() ? 2000 : 1000;
     start_up();
     traffic(100, 100, 0);
     config_write(LAG_TARGET, 0, 16'd13);
@@ -1200,10 +1213,10 @@ module xtc_tb;
     clear_core_reset();
 
     // frozen after reset: errors go on, nothing is configured, the output is the ADC input
-    wait_edge(released + 1000);
+    wait_edge(released + frozen_cycles);
     aligned_check = 0;
     $display("FIGURE frozen_outputs %0d", aligned_outputs);
-    if (aligned_outputs < 900) fail($sformatf("only %0d outputs checked while frozen", aligned_outputs));
+    if (aligned_outputs < frozen_cycles * 9 / 10) fail($sformatf("only %0d outputs checked while frozen", aligned_outputs));
     check_words(1);
 
     // a second reset with the errors biased the other way and ERR_LAG at its largest
