@@ -54,12 +54,6 @@ if {[info exists ::env(RTL_FILES)]} {
 }
 read_rtl -top $top {*}$boxes $sources
 
-# Modules that a netlist ECO patches keep their ports, so that the nets at
-# their borders can be found in the routed netlist.
-if {[info exists ::env(KEEP_HIERARCHY)]} {
-  set_keep_hierarchy -ports {*}$::env(KEEP_HIERARCHY)
-}
-
 # Registers keep their names and are neither merged nor dropped as constants,
 # so that the netlist pairs with the RTL register by register.
 set_register_policy keep
