@@ -1,6 +1,7 @@
 # synthesis
 SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_KEPT_SCRIPT := tools/synth_kept.tcl
 SYNTH_REF := gatesyn ref
 
 # place and route, also the OpenROAD executable of the stock flow
