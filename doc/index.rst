@@ -8,3 +8,4 @@ XTC canceller
    interface
    integration
    design_review
+   eco

@@ -210,10 +210,8 @@ pulse can reset the core without the fabric seeing it, and a pulse while
 fabric reports a reset, so neither is allowed. While the core is in reset,
 ``out_valid`` and ``out_data`` are zero.
 
-``hresetn`` is the fabric domain's synchronous reset. The first AHB transfer
-whose address phase is sampled at a rising edge of ``hclk`` with
-``hresetn`` high is accepted. While ``hresetn`` is low no transfer is
-accepted and ``hreadyout`` is high with ``hresp`` OKAY.
+``hresetn`` is the fabric domain's synchronous reset. Its effect on AHB
+transfers is given in the section AHB-Lite slave.
 
 Reset values:
 
@@ -239,24 +237,83 @@ AHB-Lite slave
 --------------
 
 The slave answers every transfer with ``hsel``, ``hready`` and
-``htrans[1]`` high. A transfer that is accepted gets OKAY with no wait
-state. Read data is driven in the data phase. Write data is taken at the end
-of the data phase, and a read in the next transfer returns the new value. A
-transfer with ``htrans[1]`` low (IDLE or BUSY) gets OKAY and has no effect.
+``htrans[1]`` high. A transfer with ``htrans[1]`` low (IDLE or BUSY) gets
+OKAY and has no effect. Read data is driven in the data phase. Write data
+is taken at the end of the data phase, and a read in the next transfer
+returns the new value.
 
-A transfer gets the two-cycle ERROR response (first cycle ``hreadyout`` low
-and ``hresp`` high, second cycle both high) and has no effect when any of
-these holds:
+From release 1.1, ``hreadyout``, ``hresp`` and ``hrdata`` are outputs of
+``hclk`` registers, or of a multiplexer of such registers that registered
+address-phase state selects. No input port reaches them within a cycle,
+except ``test_mode``, which reaches CORE_NOT_READY (``hrdata[3]`` of an
+MB_STATUS read) because it masks the fabric's copy of ``rst_n``. A write of
+MB_CMD is therefore decided in a wait state, once ``hwdata`` is there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - transfer
+     - data phase, ``hreadyout`` and ``hresp`` in each cycle
+   * - read of a register, write of MB_WDATA or MB_STATUS
+     - OKAY (1, 0)
+   * - write of MB_CMD, accepted
+     - wait (0, 0), OKAY (1, 0)
+   * - write of MB_CMD, refused
+     - wait (0, 0), ERROR (0, 1), ERROR (1, 1)
+   * - address error
+     - ERROR (0, 1), ERROR (1, 1)
+   * - IDLE, BUSY or ``hsel`` low
+     - OKAY (1, 0), no effect
+
+An address error is any of:
 
 - ``hsize`` is not 3'b010 (word), or ``haddr[1:0]`` is not 0
 - ``haddr`` is not one of the four registers below
-- it writes MB_RDATA
-- it writes MB_CMD while BUSY is set or the core is not ready
-- it writes MB_CMD with a TARGET above 16
+- the transfer writes MB_RDATA
 
-``hrdata`` is zero outside a read data phase and is not defined during an
-ERROR response. A write of MB_CMD in the transfer right after an accepted
-MB_CMD write gets ERROR, because BUSY is already set.
+A write of MB_CMD is refused when BUSY is set, when the core is not ready
+or when its TARGET is above 16. The slave decides at the rising edge of
+``hclk`` that ends the wait cycle, from ``hwdata`` as the master holds it
+through the wait state and from BUSY and CORE_NOT_READY as they stand in
+the wait cycle. An
+accepted command is taken at that edge, as in release 1.0 at the end of
+the first data-phase cycle, and the OKAY cycle follows. In the next
+transfer BUSY reads 1, or ABORTED reads 1 if the core became not ready at
+that edge, and a write of MB_CMD is refused. A refused transfer and a
+transfer with an address error have no effect.
+
+``hrdata`` is zero except in the data phase of a read that gets OKAY.
+
+The slave samples an address phase only at an edge where ``hready`` is
+high. Its wait and ERROR cycles follow one another without reading
+``hready``, because while they last the slave's own ``hreadyout`` is the
+bus's ``hready``. The address phase that the master presents during the
+first ERROR cycle, or replaces by IDLE there, is sampled at the end of the
+second.
+
+``hresetn`` is sampled at rising edges of ``hclk``. At the first edge with
+``hresetn`` low every register of the slave takes its reset value, so from
+then on ``hreadyout`` is high, ``hresp`` is OKAY and ``hrdata`` is zero. In
+the cycle in which ``hresetn`` falls, the outputs still show that cycle's
+response, read data included. A reset at the edge that ends the wait cycle
+of an MB_CMD write, or either ERROR cycle, ends that transfer without
+effect, and the master, which the same ``hresetn`` resets, abandons it. A
+command accepted at the end of its wait cycle is already in flight when a
+reset comes at the end of its OKAY cycle, so it is executed as accepted or
+not at all, as the section Mailbox says for any command in flight. A write
+of MB_WDATA or MB_STATUS whose data phase ends at an edge with ``hresetn``
+low has no effect. While ``hresetn`` is low no transfer is accepted. The
+first transfer whose address phase is sampled at an edge with ``hresetn``
+high is answered normally. The mailbox stays BUSY for at least three
+``hclk`` cycles after a fabric reset, so a write of MB_CMD is refused until
+BUSY clears.
+
+Release 1.0 answered every accepted transfer with no wait state. It
+decided a write of MB_CMD in its data phase, so ``hreadyout`` and ``hresp``
+followed ``hwdata[12:8]``, BUSY and the core's ready level within that
+cycle, a refused write of MB_CMD got the two-cycle ERROR response at once,
+and ``hrdata`` followed ``hresetn`` within the cycle.
 
 Registers
 ---------
@@ -378,7 +435,20 @@ Requests that can meet
        coefficient
      - the read returns the value from before that update
    * - MB_CMD write while BUSY
-     - ERROR, no effect
+     - a wait cycle, then ERROR, no effect
+   * - two MB_CMD writes back to back
+     - the first is accepted after its wait cycle, the second is refused
+       because BUSY is set
+   * - MB_CMD write in the cycle in which BUSY clears
+     - decided by BUSY in the wait cycle: accepted if BUSY reads 0 in that
+       cycle, refused otherwise
+   * - ``hresetn`` low at the edge that ends the wait cycle of an MB_CMD
+       write
+     - no command starts, MB_CMD reads 0
+   * - ``hresetn`` low at the edge that ends the OKAY cycle of an accepted
+       MB_CMD write
+     - the command is in flight, so it is executed as accepted or not at
+       all, and MB_CMD reads 0
    * - MB_WDATA write while BUSY
      - accepted, the command in flight keeps its data
    * - command pending at a core reset, not yet executed
@@ -398,7 +468,8 @@ Requests that can meet
    * - fabric reset alone in mid-traffic
      - cancelling and adapting go on; AHB registers return to reset values
    * - AHB transfer in the first cycle after ``hresetn`` rises
-     - accepted
+     - answered normally; a write of MB_CMD is refused while the mailbox
+       is BUSY after the reset
    * - transfer on ``tx``, ``adc`` or ``err`` at edge 7 after ``rst_n``
        rises
      - accepted or ignored, so none may be sent
