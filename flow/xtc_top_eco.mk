@@ -15,7 +15,7 @@ eco_hash = $(shell { echo '$(1)'; cat $(2); } | sha256sum | cut -c1-16)
 ECO_SOURCE_STAMP := $(ECO_BUILD)/stamps/source.$(call eco_hash,source,$(ECO_PATCHES) $(ECO_COPIED_FILES))
 ECO_RTL_PATCHES := $(filter eco/rtl%,$(ECO_PATCHES))
 ECO_SYNTH := $(ECO_BUILD)/stamps/synth.$(call eco_hash,$(TOP_FLAVOURS) $(TOP_TILE_KEY),$(ECO_RTL_PATCHES) $(TOP_RTL) constraints/xtc_top.sdc $(SYNTH_SCRIPT) $(SYNTH_KEPT_SCRIPT) $(TOP_TILE_FILES))
-ECO_CHANGE := $(ECO_BUILD)/stamps/change.$(call eco_hash,$(ECO_SYNTH) $(TOP_FINAL),scripts/eco_patch.py flow/xtc_top/eco_change.tcl flow/xtc_top/eco.tcl flow/xtc_top/libraries.tcl)
+ECO_CHANGE := $(ECO_BUILD)/stamps/change.$(call eco_hash,$(ECO_SYNTH) $(TOP_FINAL),scripts/eco_patch.py scripts/eco_frozen.py flow/xtc_top/eco_change.tcl flow/xtc_top/eco.tcl flow/xtc_top/libraries.tcl)
 ECO_FINAL := $(ECO_BUILD)/stamps/final.$(call eco_hash,$(ECO_CHANGE),flow/xtc_top/final.tcl)
 
 .PHONY: eco-source eco-synth eco-change eco-final
@@ -82,6 +82,7 @@ $(ECO_CHANGE): $(ECO_SYNTH) $(TOP_FINAL)
 	  $(ROUTER) -threads $(ECO_THREADS) -exit -no_init flow/xtc_top/eco_change.tcl > $(ECO_BUILD)/change/change.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/change/change.log; exit 1; }
 	grep -E "^(cells added|registers added|cells removed|nets rewired|router markers)" $(ECO_BUILD)/change/change.log
+	python3 scripts/eco_frozen.py --patch $(ECO_BUILD)/change/patch.tcl --config signoff/xtc_top_eco.toml
 	DB_IN=$(ECO_RESULTS)/5_route_change.odb DB_OUT=$(ECO_RESULTS)/5_route.odb ECO_DIR=$(ECO_BUILD)/hold \
 	  ECO_HOLD_MARGIN=10 $(ECO_ROUTER_ENV) \
 	  $(ROUTER) -threads $(ECO_THREADS) -exit -no_init flow/xtc_top/eco.tcl > $(ECO_BUILD)/hold/eco.log 2>&1 \
