@@ -118,7 +118,7 @@ ECO_FLAT = ASAP7_USE_VT="$(TOP_FLAVOURS)" \
 
 .PHONY: eco-checks eco-flat-timing eco-clock-check eco-scan-shift eco-check-floorplan eco-check-sources
 .PHONY: eco-stage-slack eco-doc-stage-slack eco-handoff
-eco-checks: eco-flat-timing eco-clock-check eco-scan-shift eco-check-floorplan eco-check-sources eco-stage-slack
+eco-checks: eco-flat-timing eco-clock-check eco-scan-shift eco-check-floorplan eco-check-sources eco-stage-slack eco-ahb-paths
 	python3 scripts/check_fanout.py $(ECO_NETLIST) --lef $(CHECK_TILE_LEF)
 	python3 scripts/check_vt.py $(ECO_NETLIST)
 
@@ -159,5 +159,23 @@ eco-stage-slack: $(ECO_FINAL) top-final
 eco-doc-stage-slack: eco-stage-slack
 	cp $(ECO_BUILD)/stages/stage_slack.rst doc/stage_slack.rst
 
+# Release 1.1's views carry no arc from an input port to the AHB-Lite
+# outputs but test_mode's to CORE_NOT_READY.
 eco-handoff: $(ECO_FINAL) top-final tile-views
 	$(ECO_RELEASE_TARGETS) handoff
+	for corner in $(HANDOFF_CORNERS); do \
+	  python3 scripts/check_arcs.py --liberty $(ECO_BUILD)/handoff/xtc_top_$$corner.lib \
+	    --outputs hreadyout hresp 'hrdata*' --clocks hclk --allow 'test_mode:hrdata[3]' || exit 1; \
+	done
+
+# the AHB-Lite port paths of release 1.0 and of the change, side by side
+.PHONY: eco-ahb-paths
+eco-ahb-paths: $(ECO_FINAL) top-final
+	for variant in base eco; do \
+	  results=$(TOP_BUILD)/orfs/results/asap7/xtc_top/$$variant; \
+	  DB=$$results/6_final.odb SPEF=$$results/6_final.spef OUT=$(ECO_CHECKS)/ahb_paths_$$variant.txt \
+	    CORNERS="slow fast" ASAP7_USE_VT="$(TOP_FLAVOURS)" TILE_VIEWS=$(TILE_VIEWS) \
+	    $(ROUTER) -threads $(ECO_THREADS) -exit -no_init scripts/ahb_paths.tcl \
+	    > $(ECO_CHECKS)/ahb_paths_$$variant.log 2>&1 || exit 1; \
+	done
+	paste $(ECO_CHECKS)/ahb_paths_base.txt $(ECO_CHECKS)/ahb_paths_eco.txt
