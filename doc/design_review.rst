@@ -262,6 +262,146 @@ specification and the RTL and given a bench run.
      - fixed in the interface; passes, with both outcomes seen over the
        seeds
 
+Release 1.1 review
+------------------
+
+The change to registered AHB-Lite responses (interface, section AHB-Lite
+slave, and the ECO document) was reviewed before its patch was written by
+a reviewer who had no part in it and got the requirements, the
+specification and the ECO plan. The cases below were worked edge by edge.
+E1 to E7 are the faults found, each fixed in the plan; the rows after them
+are the cases that the review worked without a fault, with the bench cases
+that now cover them. The bench runs named are those of the patched bench
+(``make eco-bench``), and each passes on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 26 20 12
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - E1
+     - medium
+     - An MB_CMD write is accepted at the end of its wait cycle and
+       ``hresetn`` is low at the end of its OKAY cycle. The request has
+       been high for one ``hclk`` cycle, so the core can execute the
+       command, while the plan said such a transfer had no effect.
+     - The interface states that the command is then in flight and is
+       executed as accepted or not at all, as for any command in flight at
+       a fabric reset.
+     - ``test=fabric_reset``: ``hresetn`` low at each edge of an accepted
+       MB_CMD write, the target read back as its old or written value
+     - fixed in the interface; passes
+   * - E2
+     - medium
+     - The copied cones of ``hrdata``, ``hreadyout`` and ``hresp`` come
+       from the synthesized netlist, which has no port buffers, so the 19
+       port buffers would lose their loads and be removed, and sign-off's
+       buffer at every port would fail.
+     - Output cones end at the input of their port buffer and input cones
+       start at the input buffers.
+     - sign-off electrical (port buffers) on the changed top
+     - fixed in the patcher; passes (eco-so-1)
+   * - E3
+     - low
+     - The copied cones got no slew, capacitance or fanout repair; the
+       flow had needed 32 buffers on the same nets.
+     - The ECO stage repairs slew and capacitance on the changed nets alone
+       and fails on any electrical violation after routing.
+     - ``flow/xtc_top/eco_change.tcl``, seen to fail on a tightened slew
+       limit; sign-off electrical
+     - fixed; passes (eco-so-1)
+   * - E4
+     - medium
+     - The plan's goals assumed 30 to 50 cells each way, but changing
+       ``command_start`` changes all 27 holding-register multiplexers, and
+       dropping ``hresetn`` from the read path changes all 17 ``hrdata``
+       cones: about 115 cells would be replaced.
+     - The slave's changed outputs are found in the routed netlist by
+       their release 1.0 function and re-driven, so the cells they feed
+       stay; the goals were checked against a dry run of the patcher.
+     - sign-off goals and frozen on the changed top: 83 cells added, 62
+       removed, none moved
+     - fixed in the ECO method; passes (eco-so-1)
+   * - E5
+     - low
+     - The core becomes not ready at the edge that ends the wait cycle of
+       an accepted MB_CMD write. The command is withdrawn in the OKAY cycle,
+       so the next transfer reads BUSY 0 and ABORTED 1, not BUSY 1.
+     - The interface says BUSY or ABORTED reads 1 in the next transfer.
+     - ``test=reset_race``: ``rst_n`` falling before and after each edge
+       around the wait cycle; the next read must show BUSY 1 or ABORTED 1
+     - fixed in the interface; passes
+   * - E6
+     - low
+     - The first transfer after ``hresetn`` is an MB_CMD write. The
+       mailbox is BUSY for at least three ``hclk`` cycles after a fabric
+       reset, so the write is refused, while the interface said the first
+       transfer was accepted.
+     - The interface says the first transfer is answered normally and a
+       write of MB_CMD is refused while the mailbox is BUSY after the reset.
+     - ``test=fabric_reset``: a read, an MB_WDATA write and an MB_CMD write
+       in the first cycle after ``hresetn`` ends
+     - fixed in the interface; passes
+   * - E7
+     - low
+     - The plan changed only the interface, so the specification's timing
+       budgets, the integration notes' arcs and response timing and the ECO
+       document's first sentence (the ``test_mode`` arc) would be wrong for
+       release 1.1.
+     - The ECO document lists the documents that change, and each was
+       brought to release 1.1.
+     - the documents
+     - fixed
+   * - E8
+     - none
+     - Back-to-back MB_CMD writes, with and without an IDLE between: the
+       second is sampled at the end of the first's OKAY cycle and refused,
+       because BUSY is set from the edge that accepted the first.
+     - none needed
+     - ``test=ahb``
+     - passes
+   * - E9
+     - none
+     - Writes landing while a command is in flight across the mailbox
+       crossing: MB_WDATA (the command keeps its data), an MB_STATUS write
+       that clears CORE_RESET, BUSY clearing just before or in the wait
+       cycle (accepted or refused by BUSY in the wait cycle).
+     - none needed
+     - ``test=ahb``, ``test=reset_race``
+     - passes
+   * - E10
+     - none
+     - The ERROR response against a master that cancels its next transfer
+       in the first ERROR cycle and one that does not, and a read
+       presented during the ERROR cycles: the next address phase is
+       sampled at the end of the second ERROR cycle.
+     - none needed
+     - ``test=ahb``
+     - passes
+   * - E11
+     - none
+     - ``hresetn`` low at each edge of the new sequence (the address phase,
+       the wait cycle, either ERROR cycle, the OKAY cycle): the slave
+       returns to ready and OKAY with ``hrdata`` zero from the first edge
+       with ``hresetn`` low, and no command starts unless it was accepted.
+     - none needed
+     - ``test=fabric_reset`` (13 cases, every output checked in every
+       cycle)
+     - passes
+   * - E12
+     - none
+     - Scan of the new registers: three flops join chain 107 and
+       ``error_second`` leaves it, 92 flops on ``hclk``, each reset
+       synchronously by ``hresetn``.
+     - none needed
+     - ``make eco-checks`` (scan shift through all 108 chains)
+     - passes
+
 Changes after the review
 ------------------------
 

@@ -13,8 +13,11 @@ edge, and is configured over AHB-Lite on its north edge.
 
 The ports, the cycle timing and the registers are specified in the document
 Interface, and the sizes, budgets and pin edges are derived in the document
-Specification. Figures in this document are from the re-closed layout of
-run top-8 unless a run is named.
+Specification. Release 1.1 is the layout of release 1.0 (run top-8) with
+the AHB-Lite slave changed by an ECO (run eco-1; document Registered
+AHB-Lite responses). The ECO moved no cell of release 1.0, so figures in
+this document are from run top-8 unless a run is named, and those that
+the change touches are given for run eco-1.
 
 Placement and pins
 ------------------
@@ -320,7 +323,9 @@ in the document Interface, section Resets.
 
 A normal start is:
 
-1. Release ``hresetn``. The first AHB transfer after it is accepted.
+1. Release ``hresetn``. The first AHB transfer after it is answered
+   normally, but the mailbox stays BUSY for at least three ``hclk``
+   cycles, so poll BUSY low before the first write of MB_CMD.
 2. Release ``rst_n``. Send nothing valid on ``tx``, ``adc`` and ``err``
    at the seventh rising edge of ``clk`` after release. Transfers from the
    eighth edge on are accepted.
@@ -399,9 +404,14 @@ Mailbox software sequences
 --------------------------
 
 Each command is started by a write of MB_CMD and is finished when BUSY in
-MB_STATUS reads 0. A write of MB_CMD while BUSY is set, or while
-CORE_NOT_READY is set, gets an ERROR response and has no effect, so software
-polls for BUSY low first. After each command software checks DONE. ABORTED
+MB_STATUS reads 0. From release 1.1 every write of MB_CMD takes one wait
+cycle, in which the slave decides it from the write data and the mailbox
+state, and then gets OKAY, or the two-cycle ERROR response when BUSY or
+CORE_NOT_READY is set or its TARGET is above 16. A refused write has no
+effect, so software polls for BUSY low first. Every other transfer gets
+its response with no wait cycle, and ``hreadyout``, ``hresp`` and
+``hrdata`` are register outputs, so the slave adds no combinational path
+to the bus's ``hready`` (interface, section AHB-Lite slave). After each command software checks DONE. ABORTED
 means that a core reset withdrew the command, and the command must be issued
 again once the core is ready. TAPS is 28, so each tile holds its
 coefficients at addresses 0 to 27.
@@ -538,8 +548,9 @@ Hand-off views
    * - manifest
      - every file with its size and SHA-256
 
-The views of the current delivery were written from the layout of run
-top-8.
+The views of release 1.1 are written by ``make eco-handoff`` from the
+changed layout of run eco-1, and those of release 1.0 by ``make handoff``
+from the layout of run top-8.
 
 Accuracy of the timing views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -562,7 +573,7 @@ difference over 10 ps at any port.
      - 0.0 ps
    * - AHB-Lite inputs
      - setup, hold
-     - 5.7 ps
+     - 0.1 ps
    * - ``scan_in``
      - setup, hold
      - 0.0 ps
@@ -571,18 +582,27 @@ difference over 10 ps at any port.
      - 1.1 ps
    * - AHB-Lite outputs
      - clock to output
-     - 0.5 ps
+     - 0.6 ps
    * - ``scan_out``
      - clock to output
      - 1.1 ps
 
-Apart from the address-phase inputs of the AHB-Lite slave, every port
-agrees within 1.1 ps at SS, 0.9 ps at TT and 0.6 ps at FF, and the worst
-figure of each group lies on the pessimistic side or agrees. The arcs on ``rst_n``, ``scan_en`` and
-``test_mode`` and the 32 combinational arcs from ``hresetn``,
-``hwdata[12:8]`` and ``test_mode`` to ``hrdata[16:0]``, ``hreadyout`` and
-``hresp`` were not compared. The views leave out the clock-domain
-crossings' maximum delays.
+The table gives the views of release 1.1 (run eco-1). Every port agrees
+within 1.1 ps at SS, 0.9 ps at TT and 0.6 ps at FF, and the worst figure
+of each group lies on the pessimistic side or agrees. The arcs on
+``rst_n``, ``scan_en`` and ``test_mode`` were not compared, and the views
+leave out the clock-domain crossings' maximum delays.
+
+The views of release 1.1 hold no arc from an input port to ``hreadyout``,
+``hresp`` or ``hrdata`` except ``test_mode`` to ``hrdata[3]``, which
+``make eco-handoff`` checks at every corner. That arc stays because
+``test_mode`` masks the fabric's copy of ``rst_n`` in CORE_NOT_READY, and
+it is static in use: tied low in functional operation and held high for
+the whole of a test, so a chip's timer may set it false or hold
+``test_mode`` by case analysis. Release 1.0's views carried 32
+combinational arcs from ``hresetn``, ``hwdata[12:8]`` and ``test_mode`` to
+``hrdata[16:0]``, ``hreadyout`` and ``hresp``, and differed by up to 5.7 ps
+at the AHB-Lite address-phase inputs.
 
 Flat timing of both routed netlists is the stricter analysis of the
 macro's inside. On the layout of run top-8 the sign-off command, which
@@ -597,8 +617,11 @@ flat timing.
 
 .. include:: stage_slack.rst
 
-The table above comes from ``make top-stage-slack`` on the routed layout of
-run top-8.
+The table above comes from ``make eco-doc-stage-slack`` on the changed
+layout of run eco-1 (release 1.1). Against release 1.0 (run top-8) only
+the row of the AHB-Lite ports moved: its worst setup path was ``hresetn``
+to ``hrdata[11]`` at 223.1 ps, and is now ``haddr[10]`` to
+``response_ready`` at 1,627.3 ps.
 
 Verification
 ------------
@@ -618,26 +641,33 @@ Verification
      - SIGNOFF PASS, also under the release bars from a clean checkout of
        release 1.0
      - top-so-4, signoff-2
+   * - sign-off command, release 1.1 change
+     - SIGNOFF PASS, with the frozen table and the change's goals
+     - eco-so-1
    * - DRC of the top
      - no violation outside the classes that stock blocks also show, in
        the 157 of 784 windows that the sign-off command draws by default
        and in the draws of three further seeds
-     - top-so-4, drc-seed-1 to drc-seed-3
+     - top-so-4, drc-seed-1 to drc-seed-3; the changed top in its
+       default draw, eco-so-1
    * - LVS
      - passes, with the tiles traced only to their pins
      - top-so-4
    * - flat timing of both routed netlists
-     - +28.2 ps setup at SS, +27.4 ps hold at SS, +10.6 ps hold at FF
-     - top-8
+     - +28.2 ps setup at SS, +27.1 ps hold at SS, +10.5 ps hold at FF
+       (release 1.0: +28.2, +27.4, +10.6)
+     - eco-1, top-8
    * - clock array and port registers
      - 518.6 ps insertion and 77.8 ps skew at SS, figures as in Clocks
-     - top-8
+     - eco-1, top-8
    * - scan shift simulation
-     - passes through all 108 chains
-     - top-8
+     - passes through all 108 chains (chain 107 of 92 flops in release
+       1.1)
+     - eco-1, top-8
    * - hand-off views
-     - abstract, read-back of the SDC and port arcs within 10 ps
-     - top-8
+     - abstract, read-back of the SDC and port arcs within 10 ps; no arc
+       from an input port to the AHB-Lite outputs but ``test_mode``'s
+     - eco-1, top-8
 
 The kit has no antenna rules, so no antenna check was made. The views have
 not been read by a chip-level flow.

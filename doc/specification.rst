@@ -677,11 +677,15 @@ flops are balanced to this block's tree. The port registers sit within
 about 30 ps of that mean (document Integration, section Clocks). Against an ideal clock at the pins, the port
 registers' 350 to 400 ps of insertion plus clock-to-output would not fit the
 500 ps output budget. Every port of ``clk`` is registered in its strip. On
-the AHB-Lite side, ``hrdata`` is selected from registers by the registered
-address phase, and ``hreadyout`` and ``hresp`` also depend on ``hwdata``
-[12:8] and ``hresetn`` within the data phase, because a command's TARGET is
-only known from its write data. The top's timing views carry these as
-combinational arcs.
+the AHB-Lite side, from release 1.1, ``hreadyout`` and ``hresp`` are
+register outputs and ``hrdata`` is selected from registers by the
+registered address phase, so the top's timing views carry no arc from an
+input port to them other than ``test_mode`` to ``hrdata[3]``. A write of
+MB_CMD takes a wait cycle for this, because its TARGET is only known from
+its write data (interface, section AHB-Lite slave). In release 1.0
+``hreadyout`` and ``hresp`` depended on ``hwdata[12:8]`` and ``hresetn``
+within the data phase, and the views carried those as combinational
+arcs.
 
 .. list-table::
    :header-rows: 1

@@ -179,3 +179,11 @@ eco-ahb-paths: $(ECO_FINAL) top-final
 	    > $(ECO_CHECKS)/ahb_paths_$$variant.log 2>&1 || exit 1; \
 	done
 	paste $(ECO_CHECKS)/ahb_paths_base.txt $(ECO_CHECKS)/ahb_paths_eco.txt
+
+# the picture of the changed top for the documents
+.PHONY: eco-pictures
+eco-pictures: doc/images/xtc_top_eco_routed.png
+
+doc/images/xtc_top_eco_routed.png: $(ECO_FINAL)
+	mkdir -p doc/images
+	convert $(ECO_BUILD)/final.png -resize 480x480 -colors 64 $@

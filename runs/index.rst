@@ -453,6 +453,55 @@ fill. The record named in the last column gives the paths and the fix.
      - 14,659 and 16,977
      - 2,143.1 and 2,387.1
      - release
+   * - eco-trial
+     - before 2221678
+     - xtc_top
+     - release 1.1 change with the first patcher, a scratch trial on the
+       routed top (rejected: replaced mailbox logic, 120 cells removed)
+     - +28.6
+     - 0
+     - - / +10.6
+     - -
+     - 0 markers
+     - 118 added, 120 removed
+     - -
+     - top-eco-1.1
+   * - eco-1
+     - b28bab8
+     - xtc_top
+     - release 1.1 change, hold ECO, finishing
+     - +28.5
+     - 0
+     - +27.1 / +10.5
+     - 0 markers
+     - 0
+     - 16,998
+     - 2,389.3
+     - top-eco-1.1
+   * - eco-try-1
+     - 2221678
+     - xtc_top
+     - sign-off of the change without function and decks (FAIL: frozen)
+     - +34.9
+     - 0
+     - - / +10.4
+     - -
+     - -
+     - 16,998
+     - 2,389.3
+     - top-eco-1.1
+   * - eco-so-1
+     - 9d9d5f8
+     - xtc_top
+     - whole sign-off of the change, recorded (PASS)
+     - +34.9
+     - 0
+     - +26.5 / +10.4
+     - -
+     - 0
+     - 16,998
+     - 2,389.3
+     - top-eco-1.1
 
 Runs marked draft used the top's RTL while it was being written, before it
 was first committed.

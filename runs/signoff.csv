@@ -69,3 +69,45 @@ xtc_top,setup_slack_ns,0.034898
 xtc_top,synth_cells,6563
 xtc_top,timed_endpoints,11938
 xtc_top,wire_length_um,304678
+xtc_top_eco,bench_busy_clear_read,17
+xtc_top_eco,bench_coefficient_error_max,7
+xtc_top_eco,bench_fabric_race_dropped,0
+xtc_top_eco,bench_fabric_race_landed,18
+xtc_top_eco,bench_fabric_race_slow_dropped,2
+xtc_top_eco,bench_fabric_race_slow_landed,4
+xtc_top_eco,bench_frozen_outputs,970
+xtc_top_eco,bench_latency_cycles,9
+xtc_top_eco,bench_mailbox_busy_hclk,9
+xtc_top_eco,bench_minimum_aborted,8
+xtc_top_eco,bench_race_aborted,10
+xtc_top_eco,bench_race_done,2
+xtc_top_eco,bench_read_load_hclk,4
+xtc_top_eco,bench_read_race_aborted,3
+xtc_top_eco,bench_read_race_done,10
+xtc_top_eco,bench_reset_edge_dropped,2
+xtc_top_eco,bench_reset_edge_landed,2
+xtc_top_eco,bench_reset_fall_edge,7
+xtc_top_eco,bench_residual_mean,0.086
+xtc_top_eco,bench_residual_power,259.1
+xtc_top_eco,bench_residual_power_start,114063
+xtc_top_eco,bench_samples_per_cycle,8
+xtc_top_eco,bench_test_mode_outputs,199
+xtc_top_eco,bench_wait_race_aborted,2
+xtc_top_eco,bench_wait_race_busy,2
+xtc_top_eco,bench_wait_race_refused,2
+xtc_top_eco,bench_workload_end_ns,3303
+xtc_top_eco,bench_workload_start_ns,1303
+xtc_top_eco,cell_area_um2,2389.28
+xtc_top_eco,core_area_um2,72433.4
+xtc_top_eco,die_area_um2,74303.4
+xtc_top_eco,excepted_endpoints,256
+xtc_top_eco,exceptions,8
+xtc_top_eco,hold_slack_ns,0.010381
+xtc_top_eco,latency_spread_cycles,0
+xtc_top_eco,max_delays_ns,1
+xtc_top_eco,period_ns,1
+xtc_top_eco,power_mw,142.645
+xtc_top_eco,setup_slack_ns,0.034898
+xtc_top_eco,synth_cells,6543
+xtc_top_eco,timed_endpoints,11946
+xtc_top_eco,wire_length_um,306275
