@@ -533,6 +533,9 @@ clock and hold buffers, which only the layout adds.
      - 430,000
      - about 251,000 (251,389)
 
+Release 1.1 (run eco-1) changes the top's own cells to 6,543 synthesized
+and 16,998 routed, with 83 cells added and 62 removed by its ECO.
+
 The channels are 4.32 um wide, set by a cell row of 1.674 um and the halos
 of 0.864 and 1.080 um around the tiles, well inside the limit of 12 um. The
 top's own cells fill 17.3% of the area outside the tiles and the whole die

@@ -45,6 +45,9 @@ and rtl checks on the finished layout.
    * - nets rewired by the change
      - 167
 
+The patch's report, with every re-driven net, endpoint, cell removed and
+net rewired, is kept in ``runs/top-eco-1.1-change.txt``.
+
 The holding registers' multiplexers, the mailbox's state machine and the
 buffers that the flow had put on ``command_start`` stay as they were.
 Two gates of CORE_RESET's input logic in the mailbox were replaced,
