@@ -642,8 +642,9 @@ Verification
        release 1.0
      - top-so-4, signoff-2
    * - sign-off command, release 1.1 change
-     - SIGNOFF PASS, with the frozen table and the change's goals
-     - eco-so-1
+     - SIGNOFF PASS, with the frozen table and the change's goals, also
+       under the release bars from a clean checkout of release 1.1
+     - eco-so-1, signoff-3
    * - DRC of the top
      - no violation outside the classes that stock blocks also show, in
        the 157 of 784 windows that the sign-off command draws by default

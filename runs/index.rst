@@ -502,6 +502,18 @@ fill. The record named in the last column gives the paths and the fix.
      - 16,998
      - 2,389.3
      - top-eco-1.1
+   * - signoff-3
+     - a78cf48
+     - all three
+     - make signoff --release, clean checkout, release 1.1 (PASS)
+     - +36.8, +34.9 and +34.9
+     - 0
+     - +10.6 and +10.4 at FF on the tops
+     - 0
+     - 0
+     - 14,659, 16,977 and 16,998
+     - 2,143.1, 2,387.1 and 2,389.3
+     - release
 
 Runs marked draft used the top's RTL while it was being written, before it
 was first committed.

@@ -1,5 +1,50 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Run signoff-3 made ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of commit a78cf48 (tag ``v1.1``) beside the specification's lock,
+with an empty build folder and an empty home folder, in 1 hour 13 minutes
+37 seconds (exit 0). It rebuilt the tile and the release 1.0 top from their
+sources and signed both off as before, with the own checks, the full bench
+regression and its fault, then applied the release 1.1 ECO to the routed
+top, ran the patched bench on the patched and on the release 1.0 RTL,
+signed the change off, ran the own checks on the changed top and built its
+hand-off views::
+
+  PASS  record       36 of 36 items passed, 0 s
+  SIGNOFF PASS xtc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  PASS  record       38 of 38 items passed, 0 s
+  SIGNOFF PASS xtc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  cells added: 81
+  registers added: 3
+  cells removed: 62
+  nets rewired: 167
+  router markers after the change: 0
+  frozen exceptions match the patch: 62 cells removed, 4 registers added to or removed from the clock tree
+  PASS  record       44 of 44 items passed, 0 s
+  SIGNOFF PASS xtc_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The ECO gave the same change as run eco-1, and the record checks of all
+three configurations reproduced the recorded figures. On the changed top
+the own checks gave flat timing of +28.2 ps setup and +27.1 ps hold at SS
+and +10.5 ps hold at FF, clock insertion 518.6 ps and skew 77.8 ps at SS
+(310.6 ps and 35.6 ps at FF), scan shift through all 108 chains with chain
+107 of 92 flops, register fan-out and SLVT within their limits, the
+floorplan targets and the feed points, the per-stage table and the AHB-Lite
+path table. ``make eco-handoff`` wrote every view with its checks, and
+each corner's Liberty view held 40 arcs to ``hreadyout``, ``hresp`` and
+``hrdata``, all from ``hclk`` but ``test_mode`` to ``hrdata[3]``. The
+patched bench passed its twelve runs and the full regression on the
+patched RTL, and failed every run on the release 1.0 RTL.
+
+Not checked: as for release 1.0 below. The top's and the change's benches
+took 40 s and 41 s in this run, at the sign-off command's guide.
+
 Release 1.0
-===========
+-----------
 
 Run signoff-2 made ``make signoff SIGNOFF_FLAGS=--release`` on a clean
 checkout of commit 1485f1d (tag ``v1.0``) beside the specification's lock,
