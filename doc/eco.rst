@@ -145,9 +145,29 @@ tree. The netlist and the logic are not kept, because the change is
 functional.
 
 Goals bound the cells added, removed, resized and moved and the nets
-rerouted. They are set from a dry run of ``scripts/eco_patch.py`` on the
-netlists, which needs no layout, before the first run of the stage, and
-from the hold and electrical repairs of release 1.0 on the same nets.
+rerouted. They were set from this plan before the first run of the stage,
+and a dry run of ``scripts/eco_patch.py`` on the netlists, which needs no
+layout, was checked against them before the layout run (78 gates and 3
+registers added, 61 gates and 1 register removed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+   * - cells added
+     - at most 120
+   * - cells removed
+     - at most 120
+   * - cells moved
+     - 0, every cell of release 1.0 is locked
+   * - cells resized
+     - at most 10
+   * - nets rerouted
+     - at most 400
+
+The figures of the change are in the run record Top: release 1.1 ECO,
+registered AHB-Lite responses.
 
 Checks
 ------
