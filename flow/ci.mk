@@ -18,7 +18,9 @@ function-eco: eco-source
 	python3 -m unittest discover -s $(ECO_SOURCE)/model
 	signoff run signoff/xtc_top_eco.toml --only lock,design,bench,coverage --out build/signoff/xtc_top_eco-function
 
-CI_TARGETS := model-test function-top function-tile function-eco eco-bench-unpatched bench-full bench-full-fault $(CI_TARGETS) tile-views top-early top-check-floorplan top-check-sources eco-check-sources
+# longest first, so that the two slots end together
+CI_TARGETS := function-top tile-views top-early function-eco bench-full-fault bench-full eco-bench-unpatched \
+	function-tile model-test $(CI_TARGETS) top-check-floorplan top-check-sources eco-check-sources
 
 # every level from its sources to GDS, then the sign-off command and the
 # project's own checks; the tile first, because the top's level check reads

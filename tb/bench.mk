@@ -84,6 +84,8 @@ bench-full: $(BENCH_FULL_BUILD)/verilator/xtc_tb
 # of the bench, must pass the fast set and fail the full read-back.
 BENCH_FAULT := tests/faults/stray_low_bits.patch
 BENCH_FAULT_BUILD := $(BENCH_FULL_BUILD)/fault
+# the patch acts only inside this run, so the other runs cannot see it
+BENCH_FAULT_RUN := +test=fabric_reset
 
 bench-full-fault:
 	rm -rf $(BENCH_FAULT_BUILD)/src
@@ -91,8 +93,8 @@ bench-full-fault:
 	cp -r design.json rtl tb tests $(BENCH_FAULT_BUILD)/src/
 	patch -s -d $(BENCH_FAULT_BUILD)/src -p1 < $(BENCH_FAULT)
 	$(MAKE) --no-print-directory bench-full BENCH_ROOT=$(BENCH_FAULT_BUILD)/src BENCH_FULL_BUILD=$(BENCH_FAULT_BUILD) \
-	  BENCH_FULL_LOGS=$(BENCH_FAULT_BUILD)/fast BENCH_FULL_ARGS=
+	  BENCH_FULL_LOGS=$(BENCH_FAULT_BUILD)/fast BENCH_FULL_ARGS= BENCH_FULL_RUNS=$(BENCH_FAULT_RUN)
 	! $(MAKE) --no-print-directory bench-full BENCH_ROOT=$(BENCH_FAULT_BUILD)/src BENCH_FULL_BUILD=$(BENCH_FAULT_BUILD) \
-	  BENCH_FULL_LOGS=$(BENCH_FAULT_BUILD)/full
+	  BENCH_FULL_LOGS=$(BENCH_FAULT_BUILD)/full BENCH_FULL_RUNS=$(BENCH_FAULT_RUN)
 	grep '^BENCH PASS$$' $(BENCH_FAULT_BUILD)/fast/run.fabric_reset.log
 	grep 'read-back: target .* reads 000[1-9a-f], expected 0000' $(BENCH_FAULT_BUILD)/full/run.fabric_reset.log
