@@ -64,7 +64,7 @@
     "data": [
       "tests/cases/channel.hex"
     ],
-    "seconds": 32,
+    "seconds": 38,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

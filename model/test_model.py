@@ -3,8 +3,8 @@ import unittest
 from fractions import Fraction
 
 from xtc_model import (
-    ERROR, MB_CMD, MB_RDATA, MB_STATUS, MB_WDATA, OKAY, Xtc, cancelled,
-    level, partial_sum, product, residual, round_half_even, sat16,
+    ERROR, MB_CMD, MB_RDATA, MB_STATUS, MB_WDATA, OKAY, Mailbox, Slave, Xtc,
+    cancelled, level, partial_sum, product, residual, round_half_even, sat16,
 )
 
 BUSY = 1
@@ -456,6 +456,8 @@ class MailboxTest(unittest.TestCase):
         self.assertEqual(model.ahb_write(MB_WDATA, 7), OKAY)
         model.run(3)
         model.set_hresetn(1)
+        for _ in range(3):
+            self.assertEqual(model.ahb_read(MB_STATUS), (BUSY, OKAY))
         for address in (MB_CMD, MB_WDATA, MB_RDATA, MB_STATUS):
             self.assertEqual(model.ahb_read(address), (0, OKAY), address)
         self.assertEqual(model.ahb_write(MB_WDATA, 0x99), OKAY)
@@ -477,6 +479,172 @@ class MailboxTest(unittest.TestCase):
             value = model.core.coefficients[4][4]
             self.assertIn(value, (0, 0x0AAA), delay)
             self.assertEqual(model.ahb_read(MB_RDATA), (value, OKAY), delay)
+
+IDLE_BUS = dict(hsel=0, htrans=0)
+
+
+def address_phase(address, write=False, size=2):
+    return dict(hsel=1, htrans=2, haddr=address, hwrite=int(write), hsize=size)
+
+
+def idle_mailbox():
+    mailbox = Mailbox()
+    mailbox.releasing = False
+    mailbox.settle = 0
+    mailbox.not_ready = False
+    return mailbox
+
+
+def transfer(slave, address, write=False, data=0, size=2, following=IDLE_BUS):
+    """Drive one transfer and collect hreadyout, hresp and hrdata in each
+    cycle of its data phase; the next address phase is held meanwhile."""
+    decisions = [slave.edge(hwdata=0, **address_phase(address, write, size))]
+    cycles = [slave.outputs()]
+    while True:
+        ready = slave.ready
+        decisions.append(slave.edge(hwdata=data if write else 0, **following))
+        if ready:
+            return cycles, decisions
+        cycles.append(slave.outputs())
+
+
+class SlaveTest(unittest.TestCase):
+    def test_register_access_takes_one_cycle(self):
+        mailbox = idle_mailbox()
+        slave = Slave(mailbox)
+        cycles, _ = transfer(slave, MB_WDATA, write=True, data=0xABCD1234)
+        self.assertEqual(cycles, [(1, 0, 0)])
+        self.assertEqual(mailbox.write_data, 0x1234)
+        cycles, _ = transfer(slave, MB_WDATA)
+        self.assertEqual(cycles, [(1, 0, 0x1234)])
+
+    def test_command_waits_then_okay(self):
+        mailbox = idle_mailbox()
+        slave = Slave(mailbox)
+        cycles, decisions = transfer(slave, MB_CMD, write=True, data=0x10F01)
+        self.assertEqual(cycles, [(0, 0, 0), (1, 0, 0)])
+        self.assertEqual(decisions[1], "accepted")
+        self.assertTrue(mailbox.busy)
+        self.assertEqual(mailbox.command, 0x10F01)
+
+    def test_refused_command_waits_then_errors(self):
+        for data, busy in ((0x11100, False), (0x00305, True)):
+            mailbox = idle_mailbox()
+            mailbox.request = busy
+            slave = Slave(mailbox)
+            cycles, decisions = transfer(slave, MB_CMD, write=True, data=data)
+            self.assertEqual(cycles, [(0, 0, 0), (0, 1, 0), (1, 1, 0)], hex(data))
+            self.assertEqual(decisions[1], "refused")
+            self.assertEqual(mailbox.command, 0)
+
+    def test_address_error_at_once(self):
+        slave = Slave(idle_mailbox())
+        for address, write, size in ((MB_RDATA, True, 2), (0x010, False, 2), (MB_WDATA + 1, False, 2),
+                                     (MB_STATUS, False, 1)):
+            cycles, _ = transfer(slave, address, write, 0xFFFF, size)
+            self.assertEqual(cycles, [(0, 1, 0), (1, 1, 0)], (address, write, size))
+
+    def test_back_to_back_commands(self):
+        mailbox = idle_mailbox()
+        slave = Slave(mailbox)
+        cycles, _ = transfer(slave, MB_CMD, write=True, data=0x1000,
+                             following=address_phase(MB_CMD, write=True))
+        self.assertEqual(cycles, [(0, 0, 0), (1, 0, 0)])
+        self.assertEqual(slave.outputs(), (0, 0, 0))
+        self.assertEqual(slave.edge(hwdata=0x0102, **IDLE_BUS), "refused")
+        self.assertEqual(mailbox.command, 0x1000)
+
+    def test_busy_in_the_wait_cycle_decides(self):
+        for clear_before in (True, False):
+            mailbox = idle_mailbox()
+            mailbox.request = True
+            slave = Slave(mailbox)
+            slave.edge(**address_phase(MB_CMD, write=True))
+            if clear_before:
+                mailbox.request = False
+            decision = slave.edge(hwdata=0x0203, **IDLE_BUS)
+            mailbox.request = False
+            self.assertEqual(decision, "accepted" if clear_before else "refused")
+
+    def test_next_transfer_waits_for_second_error_cycle(self):
+        mailbox = idle_mailbox()
+        mailbox.write_data = 0x55
+        slave = Slave(mailbox)
+        read = address_phase(MB_WDATA)
+        slave.edge(**address_phase(MB_RDATA, write=True))
+        self.assertEqual(slave.edge(**read), None)
+        self.assertEqual(slave.outputs(), (1, 1, 0))
+        slave.edge(**read)
+        self.assertEqual(slave.outputs(), (1, 0, 0x55))
+
+        # a write cancelled by IDLE in the ERROR cycles has no effect
+        slave.edge(**IDLE_BUS)
+        slave.edge(**address_phase(MB_RDATA, write=True))
+        slave.edge(hwdata=0xAA, **address_phase(MB_WDATA, write=True))
+        slave.edge(hwdata=0xAA, **IDLE_BUS)
+        slave.edge(hwdata=0xAA, **IDLE_BUS)
+        self.assertEqual(mailbox.write_data, 0x55)
+
+    def test_hresetn_at_each_edge_of_a_command(self):
+        for edge in range(3):
+            mailbox = idle_mailbox()
+            slave = Slave(mailbox)
+            bus = [address_phase(MB_CMD, write=True), IDLE_BUS, IDLE_BUS]
+            for index in range(edge):
+                slave.edge(hwdata=0x10203, **bus[index])
+            self.assertEqual(slave.edge(hresetn=0, hwdata=0x10203, **bus[edge]), "reset")
+            self.assertEqual(slave.outputs(), (1, 0, 0))
+            self.assertEqual(mailbox.request, edge == 2, edge)
+
+
+class FabricTest(unittest.TestCase):
+    def ready_model(self):
+        model = ready()
+        for _ in range(4):
+            model.clock()
+        self.assertEqual(model.ahb_read(MB_STATUS), (0, OKAY))
+        return model
+
+    def test_first_command_after_fabric_reset_refused(self):
+        model = self.ready_model()
+        model.clock(hresetn=0)
+        model.clock(hresetn=0)
+        for _ in range(3):
+            _, outputs = model.clock(**address_phase(MB_STATUS))
+            self.assertEqual(outputs, (1, 0, BUSY))
+        model = self.ready_model()
+        model.clock(hresetn=0)
+        model.clock(**address_phase(MB_CMD, write=True))
+        decision, outputs = model.clock(hwdata=command(2, 2, write=True))
+        self.assertEqual((decision, outputs), ("refused", (0, 1, 0)))
+
+    def test_command_in_flight_at_reset_after_okay(self):
+        model = self.ready_model()
+        model.ahb_write(MB_WDATA, 0x0BCD)
+        model.core.coefficients[3][1] = 0x0123
+        model.clock(**address_phase(MB_CMD, write=True))
+        self.assertEqual(model.clock(hwdata=command(3, 1, write=True))[0], "accepted")
+        model.clock(hresetn=0)
+        model.clock(hresetn=0)
+        self.assertEqual(model.ahb_read(MB_CMD), (0, OKAY))
+        wait_idle(model)
+        self.assertIn(model.core.coefficients[3][1], (0x0123, 0x0BCD))
+
+    # rst_n seen low from the edge that samples the command, the edge that
+    # ends its wait cycle or the edge after that; the next transfer reads
+    # MB_STATUS
+    def test_core_not_ready_at_end_of_wait_cycle(self):
+        for fall, expected in ((0, ("refused", CORE_NOT_READY | CORE_RESET)),
+                               (1, ("accepted", ABORTED | CORE_NOT_READY | CORE_RESET)),
+                               (2, ("accepted", BUSY | CORE_NOT_READY))):
+            model = self.ready_model()
+            read = address_phase(MB_STATUS)
+            model.clock(rst_n=int(fall > 0), **address_phase(MB_CMD, write=True))
+            decision, outputs = model.clock(rst_n=int(fall > 1), hwdata=command(0, 0, write=True), **read)
+            while not outputs[0]:
+                _, outputs = model.clock(rst_n=0, **read)
+            _, outputs = model.clock(rst_n=0, **read)
+            self.assertEqual((decision, outputs), (expected[0], (1, 0, expected[1])), fall)
 
 if __name__ == "__main__":
     unittest.main()

@@ -17,6 +17,12 @@ MB_STATUS = 0x00C
 OKAY = "OKAY"
 ERROR = "ERROR"
 
+READ = "read"
+WRITE = "write"
+COMMAND = "command"
+ADDRESS_ERROR = "address error"
+SETTLE_CYCLES = 3
+
 
 # number formats
 
@@ -259,6 +265,7 @@ class Core:
 
 class Mailbox:
     def __init__(self):
+        self.not_ready = True
         self.reset()
 
     def reset(self):
@@ -268,11 +275,11 @@ class Mailbox:
         self.done = False
         self.aborted = False
         self.core_reset = False
-        self.not_ready = True
         self.request = False
         self.held = None
         self.releasing = True
         self.finishing = False
+        self.settle = SETTLE_CYCLES
 
     @property
     def busy(self):
@@ -282,7 +289,9 @@ class Mailbox:
         return (self.busy | self.done << 1 | self.aborted << 2
                 | self.not_ready << 3 | self.core_reset << 4)
 
+    # the handshake acts on the core's readiness as it stood before this update
     def update(self, acknowledge_seen, request_drained, ready_seen, rst_n_seen, read_result):
+        not_ready = self.not_ready
         self.not_ready = not ready_seen or not rst_n_seen
         if self.request and acknowledge_seen:
             if not self.held[0]:
@@ -290,13 +299,14 @@ class Mailbox:
             self.request = False
             self.releasing = True
             self.finishing = True
-        if self.not_ready:
+        if not_ready:
             self.core_reset = True
             if self.request:
                 self.request = False
                 self.aborted = True
-                self.releasing = True
-        if self.releasing and request_drained and not acknowledge_seen:
+        if self.settle:
+            self.settle -= 1
+        elif self.releasing and request_drained and not acknowledge_seen:
             self.releasing = False
             if self.finishing:
                 self.done = True
@@ -335,12 +345,72 @@ class Mailbox:
         return registers[address], OKAY
 
 
+# AHB-Lite slave, one call for each rising edge of hclk
+
+def transfer_kind(address, write, size=2):
+    if size != 2 or address & 3 or address >> 4 or (write and address == MB_RDATA):
+        return ADDRESS_ERROR
+    if write and address == MB_CMD:
+        return COMMAND
+    return WRITE if write else READ
+
+
+class Slave:
+    def __init__(self, mailbox):
+        self.mailbox = mailbox
+        self.reset()
+
+    def reset(self):
+        self.ready = 1
+        self.error = 0
+        self.waiting = False
+        self.data = None
+
+    def outputs(self):
+        rdata = 0
+        if self.data is not None and self.data[0] == READ:
+            rdata = self.mailbox.read(self.data[1])[0]
+        return self.ready, self.error, rdata
+
+    # The decisions read the mailbox as it stood in the cycle before the edge.
+    def edge(self, hresetn=1, hsel=0, haddr=0, htrans=0, hwrite=0, hsize=2, hwdata=0, hready=None):
+        if hready is None:
+            hready = self.ready
+        if not hresetn:
+            self.reset()
+            return "reset"
+        if self.waiting:
+            self.waiting = False
+            if self.mailbox.write(MB_CMD, hwdata & 0xFFFFFFFF) == OKAY:
+                self.ready, self.error = 1, 0
+                return "accepted"
+            self.ready, self.error = 0, 1
+            return "refused"
+        if not self.ready:
+            self.ready, self.error = 1, 1
+            return None
+        if self.data is not None and self.data[0] == WRITE:
+            self.mailbox.write(self.data[1], hwdata & 0xFFFFFFFF)
+        self.data = None
+        self.ready, self.error = 1, 0
+        if hready and hsel and htrans & 2:
+            kind = transfer_kind(haddr, hwrite, hsize)
+            self.data = (kind, haddr)
+            if kind == ADDRESS_ERROR:
+                self.ready, self.error = 0, 1
+            elif kind == COMMAND:
+                self.ready = 0
+                self.waiting = True
+        return None
+
+
 # whole block
 
 class Xtc:
     def __init__(self, taps=TAPS, request_delay=3, acknowledge_delay=8):
         self.core = Core(taps, request_delay)
         self.mailbox = Mailbox()
+        self.slave = Slave(self.mailbox)
         self.acknowledge_view = deque([False] * acknowledge_delay, maxlen=acknowledge_delay)
         self.ready_view = deque([False] * acknowledge_delay, maxlen=acknowledge_delay)
         self.rst_n = 0
@@ -371,6 +441,15 @@ class Xtc:
         self.hresetn = level
         if not level:
             self.mailbox.reset()
+
+    # One rising edge of hclk with one core cycle, which keeps the two
+    # domains in step. Returns what the edge decided, and hreadyout, hresp
+    # and hrdata in the cycle after it.
+    def clock(self, rst_n=1, hresetn=1, **bus):
+        self.set_hresetn(hresetn)
+        decision = self.slave.edge(hresetn=hresetn, **bus)
+        self.step(rst_n=rst_n)
+        return decision, self.slave.outputs()
 
     def ahb_write(self, address, data, size=2, trans=2):
         if not self.hresetn or not trans & 2:

@@ -24,3 +24,9 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "die_area_um2"
 max = 3658
+
+# Release 1.2: the power of one tile on the bench's workload run at the
+# typical corner, at least 10% under release 1.1's 8.12 mW.
+[[goal]]
+figure = "power_mw"
+max = 7.30

@@ -80,3 +80,10 @@ max = 0
 [[goal]]
 figure = "die_area_um2"
 max = 74304
+
+# Release 1.2: the power of the macro, its 16 tiles included, on the bench's
+# workload run at the typical corner, at least 10% under release 1.1's
+# 142.6 mW.
+[[goal]]
+figure = "power_mw"
+max = 128.0

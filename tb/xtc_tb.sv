@@ -508,8 +508,8 @@ module xtc_tb;
     u_ahb.issue(u_ahb.word(1'b1, MB_CMD, command | junk, RESPONSE_OKAY), id);
     u_ahb.await(id, result);
     wait_hclk(2);
-    poll_idle(result.cycle, status);
-    if (u_ahb.cycle_count - result.cycle > busy_longest) busy_longest = u_ahb.cycle_count - result.cycle;
+    poll_idle(result.taken, status);
+    if (u_ahb.cycle_count - result.taken > busy_longest) busy_longest = u_ahb.cycle_count - result.taken;
     if (status !== status_word(0, 1, 0, 0, expect_core_reset))
       fail($sformatf("mailbox command %h ended with MB_STATUS %h", command, status));
     if (command_junk) u_ahb.check_read(MB_CMD, command);
@@ -593,12 +593,12 @@ module xtc_tb;
       u_ahb.await(status_id, status);
       u_ahb.await(data_id, data);
       if (!status.rdata[STATUS_BUSY]) break;
-      if (u_ahb.cycle_count - result.cycle > busy_limit()) begin
-        fail($sformatf("mailbox still BUSY %0d hclk cycles after the command", u_ahb.cycle_count - result.cycle));
+      if (u_ahb.cycle_count - result.taken > busy_limit()) begin
+        fail($sformatf("mailbox still BUSY %0d hclk cycles after the command", u_ahb.cycle_count - result.taken));
         break;
       end
     end
-    if (u_ahb.cycle_count - result.cycle > busy_longest) busy_longest = u_ahb.cycle_count - result.cycle;
+    if (u_ahb.cycle_count - result.taken > busy_longest) busy_longest = u_ahb.cycle_count - result.taken;
     if (status.rdata !== status_word(0, 1, 0, 0, expect_core_reset))
       fail($sformatf("read of target %0d address %0d ended with MB_STATUS %h", target, addr, status.rdata));
     if (data.rdata[31:16] !== '0) fail($sformatf("MB_RDATA %h has bits above 15", data.rdata));
@@ -811,7 +811,7 @@ module xtc_tb;
     if (u_model.reset_seen == 0) fail("the core reset never acted");
     if (quiet_edge >= 0 && probe_count == 0) fail("no sample was sent at edge 8 after a release");
     if (busy_longest > 0) $display("FIGURE mailbox_busy_hclk %0d", busy_longest);
-    if (full_regression()) $display("core cycles %0d, hclk cycles %0d", u_model.edge_count, u_ahb.cycle_count);
+    $display("core cycles %0d, hclk cycles %0d", u_model.edge_count, u_ahb.cycle_count);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", error_count);
     $finish;
@@ -931,6 +931,130 @@ module xtc_tb;
       end
     end
     $display("FIGURE coefficient_error_max %0d", worst);
+  endtask
+
+  // Back-to-back writes of MB_CMD, with and without an IDLE transfer between:
+  // the second and third meet BUSY in their wait cycles. A refused write
+  // leaves the mailbox idle, so the one after it is taken.
+  task automatic command_pairs();
+    logic [31:0] first;
+    logic [31:0] status;
+    ahb_request idle_transfer;
+    int id;
+    ahb_result result;
+    first = command_word(LAG_TARGET, 0, 0);
+    idle_transfer = u_ahb.word(1'b1, MB_WDATA, 32'h0000_0bad, RESPONSE_OKAY);
+    idle_transfer.trans = 2'b00;
+    for (int gap = 0; gap < 2; gap++) begin
+      u_ahb.issue(u_ahb.word(1'b1, MB_CMD, first, RESPONSE_OKAY), id);
+      if (gap > 0) u_ahb.issue(idle_transfer, id);
+      u_ahb.issue(u_ahb.word(1'b1, MB_CMD, command_word(gap, 9, 1), RESPONSE_ERROR), id);
+      u_ahb.issue(u_ahb.word(1'b1, MB_CMD, command_word(LAG_TARGET, 0, 1), RESPONSE_ERROR), id);
+      u_ahb.await(id, result);
+      poll_idle(result.cycle, status);
+      if (status !== status_word(0, 1, 0, 0, 0)) fail($sformatf("MB_STATUS %h after commands back to back", status));
+      u_ahb.check_read(MB_CMD, first);
+    end
+
+    u_ahb.issue(u_ahb.word(1'b1, MB_CMD, command_word(LAG_TARGET + 4, 0, 1), RESPONSE_ERROR), id);
+    u_ahb.issue(u_ahb.word(1'b1, MB_CMD, command_word(LAG_TARGET, 1, 0), RESPONSE_OKAY), id);
+    u_ahb.await(id, result);
+    poll_idle(result.taken, status);
+    if (status !== status_word(0, 1, 0, 0, 0))
+      fail($sformatf("MB_STATUS %h after a command that followed a refused one", status));
+    u_ahb.check_read(MB_CMD, command_word(LAG_TARGET, 1, 0));
+    u_ahb.check_read(MB_RDATA, 32'h0);
+  endtask
+
+  // An ERROR followed by a write of MB_WDATA that the master cancels in the
+  // first or the second ERROR cycle, or keeps, then by a read presented
+  // during the ERROR cycles. Both an address error and a refused write of
+  // MB_CMD give the ERROR.
+  task automatic error_cancels();
+    ahb_request failing;
+    ahb_request request;
+    logic [31:0] kept;
+    logic [31:0] written;
+    int id;
+    ahb_result result;
+    kept = 32'h0000_5a01;
+    for (int source = 0; source < 2; source++) begin
+      for (int mode = CANCEL_NONE; mode <= CANCEL_SECOND; mode++) begin
+        u_ahb.write(MB_WDATA, kept);
+        if (source == 0) failing = u_ahb.word(1'b1, MB_RDATA, 32'h0000_ffff, RESPONSE_ERROR);
+        else failing = u_ahb.word(1'b1, MB_CMD, command_word(17 + mode, 2, 1), RESPONSE_ERROR);
+        failing.cancel_next = mode;
+        written = 32'h0000_a500 | 32'(4 * source + mode);
+        u_ahb.issue(failing, id);
+        u_ahb.issue(u_ahb.word(1'b1, MB_WDATA, written, RESPONSE_OKAY), id);
+        u_ahb.await(id, result);
+        if (result.cancelled != (mode != CANCEL_NONE))
+          fail($sformatf("bench: cancel mode %0d, cancelled %b", mode, result.cancelled));
+        u_ahb.check_read(MB_WDATA, result.cancelled ? kept : written);
+      end
+      failing.cancel_next = CANCEL_NONE;
+      u_ahb.issue(failing, id);
+      request = u_ahb.word(1'b0, MB_WDATA, '0, RESPONSE_OKAY);
+      request.rdata_expected = kept;
+      request.rdata_mask = '1;
+      u_ahb.issue(request, id);
+      request = u_ahb.word(1'b0, MB_STATUS, '0, RESPONSE_OKAY);
+      request.rdata_expected = status_word(0, 1, 0, 0, 0);
+      request.rdata_mask = '1;
+      u_ahb.issue(request, id);
+      u_ahb.await(id, result);
+    end
+    u_ahb.check_read(MB_CMD, command_word(LAG_TARGET, 1, 0));
+  endtask
+
+  // A write of MB_CMD is decided by BUSY in its wait cycle. Back-to-back
+  // reads of MB_STATUS after a command find the edge at which BUSY clears.
+  // The same command is then followed by a second one whose wait cycle
+  // starts two edges before, one edge before, at and one edge after that
+  // edge, so BUSY clears after the wait cycle, at its end, at its start and
+  // in the cycle before it.
+  task automatic busy_edges();
+    ahb_request idle_transfer;
+    ahb_request request;
+    logic [31:0] command;
+    logic [31:0] second;
+    logic [31:0] status;
+    int reads [40];
+    int id;
+    int clear_index;
+    bit taken;
+    ahb_result result;
+    command = command_word(LAG_TARGET, 0, 0);
+    second = command_word(LAG_TARGET, 1, 0);
+    idle_transfer = u_ahb.word(1'b0, MB_STATUS, '0, RESPONSE_OKAY);
+    idle_transfer.trans = 2'b00;
+    u_ahb.issue(u_ahb.word(1'b1, MB_CMD, command, RESPONSE_OKAY), id);
+    foreach (reads[i]) u_ahb.issue(u_ahb.word(1'b0, MB_STATUS, '0, RESPONSE_OKAY), reads[i]);
+    clear_index = -1;
+    foreach (reads[i]) begin
+      u_ahb.await(reads[i], result);
+      if (clear_index < 0 && !result.rdata[STATUS_BUSY]) clear_index = i;
+    end
+    $display("FIGURE busy_clear_read %0d", clear_index);
+    if (clear_index < 2) begin
+      fail($sformatf("BUSY clear in read %0d after a command", clear_index));
+      return;
+    end
+
+    for (int gap = clear_index - 2; gap <= clear_index + 1; gap++) begin
+      taken = gap >= clear_index;
+      u_ahb.issue(u_ahb.word(1'b1, MB_CMD, command, RESPONSE_OKAY), id);
+      repeat (gap) u_ahb.issue(idle_transfer, id);
+      u_ahb.issue(u_ahb.word(1'b1, MB_CMD, second, taken ? RESPONSE_OKAY : RESPONSE_ERROR), id);
+      request = u_ahb.word(1'b0, MB_STATUS, '0, RESPONSE_OKAY);
+      request.rdata_expected = status_word(taken, !taken, 0, 0, 0);
+      request.rdata_mask = '1;
+      u_ahb.issue(request, id);
+      u_ahb.await(id, result);
+      poll_idle(result.cycle, status);
+      if (status !== status_word(0, 1, 0, 0, 0)) fail($sformatf("MB_STATUS %h after the second command", status));
+      u_ahb.check_read(MB_CMD, taken ? second : command);
+    end
   endtask
 
   task automatic ahb_expect(bit write, logic [11:0] addr, logic [2:0] size, int response,
@@ -1126,6 +1250,9 @@ module xtc_tb;
     wait_clk(20);
     base_period = period_ns;
     if (period_ns < 4.0) set_period(4.0);
+    command_pairs();
+    error_cancels();
+    busy_edges();
     for (int t = 0; t < tiles_count; t++) begin
       for (int k = 0; k < taps_count; k++) begin
         do value = map_coefficient();
@@ -1356,6 +1483,11 @@ module xtc_tb;
     $display("FIGURE fabric_race_landed %0d", fabric_landed);
     $display("FIGURE fabric_race_dropped %0d", fabric_dropped);
 
+    // hresetn low at each edge of a transfer, and a first access after it
+    foreach (edge_cases[i]) reset_edge_case(edge_cases[i][0], edge_cases[i][1], edge_cases[i][2]);
+    $display("FIGURE reset_edge_landed %0d", edge_landed);
+    $display("FIGURE reset_edge_dropped %0d", edge_dropped);
+
     // At 1 GHz the core has taken every command before hresetn falls. With
     // clk at 40 ns the fall can come first, so both outcomes are reached.
     fabric_landed = 0;
@@ -1399,6 +1531,132 @@ module xtc_tb;
     for (int t = 1; t < tiles_count; t += 3) config_check(t, $urandom_range(TAPS - 1, 0));
   endtask
 
+  logic [11:0] cleared_registers [3] = '{MB_CMD, MB_WDATA, MB_RDATA};
+
+  // The first transfer after hresetn rises is answered normally. The
+  // mailbox is BUSY for at least three hclk cycles after the reset, so a
+  // write of MB_CMD then is refused.
+  task automatic first_access(int access);
+    int id;
+    ahb_request request;
+    ahb_result result;
+    case (access)
+      0: begin
+        request = u_ahb.word(1'b0, MB_STATUS, '0, RESPONSE_OKAY);
+        request.rdata_expected = status_word(1, 0, 0, 0, 0);
+        request.rdata_mask = '1;
+        repeat (3) u_ahb.issue(request, id);
+        u_ahb.reset_request = 0;
+        u_ahb.await(id, result);
+      end
+      1: release_fabric(32'($urandom));
+      2: begin
+        u_ahb.issue(u_ahb.word(1'b1, MB_CMD, command_word(1, 1, 1), RESPONSE_ERROR), id);
+        u_ahb.reset_request = 0;
+        u_ahb.await(id, result);
+        u_ahb.check_read(MB_CMD, 32'h0);
+      end
+      default: begin
+        foreach (cleared_registers[i]) begin
+          request = u_ahb.word(1'b0, cleared_registers[i], '0, RESPONSE_OKAY);
+          request.rdata_mask = '1;
+          u_ahb.issue(request, id);
+        end
+        u_ahb.reset_request = 0;
+        u_ahb.await(id, result);
+      end
+    endcase
+  endtask
+
+  // kind, the edge of the transfer at which hresetn is sampled low (0 samples
+  // its address phase), and the first access after the reset
+  int edge_cases [13][3] = '{
+    '{0, 0, 2}, '{0, 1, 0}, '{0, 2, 3}, '{0, 2, 2},
+    '{1, 0, 1}, '{1, 1, 1}, '{1, 2, 0}, '{1, 3, 1},
+    '{2, 1, 3}, '{2, 2, 2},
+    '{3, 0, 0}, '{3, 1, 1},
+    '{4, 1, 3}};
+  int edge_landed = 0;
+  int edge_dropped = 0;
+
+  // hresetn low at one edge of a transfer: a write of MB_CMD that is taken
+  // (kind 0) or refused (1), an address error (2), a read (3) and a write of
+  // MB_WDATA (4). A transfer whose last cycle ends at that edge completes,
+  // and the master abandons any other. A command taken at the end of its
+  // wait cycle is in flight when hresetn is low at the end of its OKAY cycle.
+  task automatic reset_edge_case(int kind, int low_edge, int access);
+    logic [31:0] status;
+    logic [15:0] value;
+    logic [15:0] previous;
+    logic [15:0] seen;
+    int target;
+    int addr;
+    int id;
+    int last_edge;
+    ahb_request request;
+    ahb_result result;
+    case (kind)
+      0: begin
+        do begin
+          target = $urandom_range(TILES - 1, 0);
+          addr = $urandom_range(TAPS - 1, 0);
+        end while (u_model.coef[target][addr] == 0);
+        previous = 16'(u_model.coef[target][addr]);
+        do value = random_coefficient(2000);
+        while (value == previous);
+        u_model.mask_row(target / 4, 1);
+        u_ahb.write(MB_WDATA, {16'($urandom), value});
+        request = u_ahb.word(1'b1, MB_CMD, command_word(target, addr, 1), RESPONSE_OKAY);
+        last_edge = 2;
+      end
+      1: begin
+        request = u_ahb.word(1'b1, MB_CMD, command_word(20, 3, 1), RESPONSE_ERROR);
+        last_edge = 3;
+      end
+      2: begin
+        request = u_ahb.word(1'b1, MB_RDATA, 32'h0000_1234, RESPONSE_ERROR);
+        last_edge = 2;
+      end
+      3: begin
+        value = 16'($urandom);
+        u_ahb.write(MB_WDATA, {16'h0, value});
+        request = u_ahb.word(1'b0, MB_WDATA, '0, RESPONSE_OKAY);
+        request.rdata_expected = {16'h0, value};
+        request.rdata_mask = '1;
+        last_edge = 1;
+      end
+      default: begin
+        request = u_ahb.word(1'b1, MB_WDATA, 32'h0000_4321, RESPONSE_OKAY);
+        last_edge = 1;
+      end
+    endcase
+    u_ahb.drain();
+    request.reset_edge = low_edge;
+    u_ahb.issue(request, id);
+    u_ahb.await(id, result);
+    if (result.reset != (low_edge < last_edge) || result.error != (low_edge == last_edge && kind inside {1, 2}))
+      fail($sformatf("bench: transfer of kind %0d with hresetn low at edge %0d ended with reset %b error %b",
+                     kind, low_edge, result.reset, result.error));
+    if (hresetn !== 1'b0) fail("bench: hresetn high after the transfer");
+    wait_hclk(1);
+    first_access(access);
+    poll_idle(u_ahb.cycle_count, status);
+    if (status !== 32'h0) fail($sformatf("MB_STATUS %h after hresetn low at edge %0d of a transfer", status, low_edge));
+    if (kind != 0) return;
+
+    // a command is executed as accepted or not at all, and not at all when
+    // hresetn is low before its wait cycle ends
+    wait_clk(16);
+    config_mailbox(target, addr, 0, 16'h0, seen, status);
+    if (seen === value && low_edge == 2) edge_landed++;
+    else if (seen === previous) edge_dropped++;
+    else fail($sformatf("target %0d address %0d reads %h after hresetn low at edge %0d of its command, expected %h%s",
+                        target, addr, seen, low_edge, previous, low_edge == 2 ? $sformatf(" or %h", value) : ""));
+    u_model.config_write(target, addr, seen);
+    wait_clk(14);
+    u_model.mask_row(target / 4, 0);
+  endtask
+
   int fabric_delays [6] = '{1, 2, 3, 4, 6, 8};
   int fabric_landed = 0;
   int fabric_dropped = 0;
@@ -1414,7 +1672,7 @@ module xtc_tb;
     int target;
     int addr;
     int id;
-    realtime taken;
+    ahb_request request;
     ahb_result result;
     case (kind)
       0: begin
@@ -1443,16 +1701,24 @@ module xtc_tb;
     u_model.config_write(target, addr, previous);
     if (kind == 0) u_model.mask_row(target / 4, 1);
 
+    // one edge after the command is taken is the end of its OKAY cycle
+    request = u_ahb.word(1'b1, MB_CMD, command_word(target, addr, 1), RESPONSE_OKAY);
+    if (delay == 1) request.reset_edge = 2;
     u_ahb.issue(u_ahb.word(1'b1, MB_WDATA, {16'($urandom), value}, RESPONSE_OKAY), id);
-    u_ahb.issue(u_ahb.word(1'b1, MB_CMD, command_word(target, addr, 1), RESPONSE_OKAY), id);
+    u_ahb.issue(request, id);
     u_ahb.await(id, result);
-    taken = $realtime;
-    wait_hclk(delay - 1);
-    u_ahb.reset_request = 1;
-    do @(posedge hclk);
-    while (hresetn !== 1'b0);
-    if (int'(($realtime - taken) / HCLK_NS) != delay)
-      fail($sformatf("bench: hresetn sampled low %0.1f ns after the command, not %0d hclk edges", $realtime - taken, delay));
+    if (delay == 1 && u_ahb.reset_fall_cycle <= result.taken) begin
+      fail("write of MB_CMD ended before the edge after its wait cycle");
+      u_ahb.reset_request = 1;
+    end
+    if (delay > 1) begin
+      wait_hclk(delay - 2);
+      u_ahb.reset_request = 1;
+    end
+    while (u_ahb.reset_fall_cycle <= result.taken) @(u_ahb.recorded);
+    if (u_ahb.reset_fall_cycle - result.taken != delay)
+      fail($sformatf("bench: hresetn sampled low %0d hclk edges after the command, not %0d",
+                     u_ahb.reset_fall_cycle - result.taken, delay));
     wait_hclk(1);
     release_fabric(32'($urandom));
     poll_idle(u_ahb.cycle_count, status);
@@ -1482,6 +1748,100 @@ module xtc_tb;
     check_words();
   endtask
 
+  int wait_race_outcomes [3] = '{0, 0, 0};
+
+  // rst_n falls early or late in the hclk cycle that starts at edge S +
+  // position, where edge S samples a write of MB_CMD and starts its wait
+  // cycle, so CORE_NOT_READY rises in the wait cycle, at its end or after it. The write is refused;
+  // or it is taken and the next transfer reads ABORTED 1 and BUSY 0; or it
+  // is taken and the next transfer reads BUSY 1. The outcomes must come in
+  // that order as the fall moves later.
+  task automatic wait_race(int position, bit late, inout int last, input bit clear_busy);
+    logic [31:0] status;
+    logic [31:0] seen;
+    logic [15:0] value;
+    int target;
+    int tap;
+    int id;
+    int status_id;
+    int outcome;
+    string side;
+    string decision;
+    ahb_result result;
+    ahb_result next;
+    target = $urandom_range(TILES - 1, 0);
+    tap = $urandom_range(TAPS - 1, 0);
+    value = random_coefficient(2000) | 16'h0100;
+    u_model.mask_row(target / 4, 1);
+    u_ahb.write(MB_WDATA, {16'h0, value});
+    @(posedge hclk);
+    fork
+      begin
+        wait_hclk(3 + position);
+        if (late) #(HCLK_NS / 2.0);
+        core_reset_pulse(13);
+      end
+      begin
+        wait_hclk(2);
+        u_ahb.issue(u_ahb.word(1'b1, MB_CMD, command_word(target, tap, 1), RESPONSE_ANY), id);
+        u_ahb.issue(u_ahb.word(1'b0, MB_STATUS, '0, RESPONSE_OKAY), status_id);
+        u_ahb.await(id, result);
+        u_ahb.await(status_id, next);
+      end
+    join
+    seen = next.rdata;
+    if (result.error) outcome = 0;
+    else if (seen[STATUS_ABORTED] && !seen[STATUS_BUSY]) outcome = 1;
+    else outcome = 2;
+    side = late ? "late" : "early";
+    decision = result.error ? "refused" : "taken";
+    $display("rst_n falls %s in hclk cycle %0d from the wait cycle of a write of MB_CMD: %s, next MB_STATUS %h",
+             side, position, decision, seen);
+    case (outcome)
+      0: if (seen[STATUS_BUSY] || !seen[STATUS_NOT_READY])
+           fail($sformatf("MB_STATUS %h after a write of MB_CMD refused as the core became not ready", seen));
+      1: if (seen !== status_word(0, 0, 1, 1, 1))
+           fail($sformatf("MB_STATUS %h after the core became not ready as a write of MB_CMD was taken", seen));
+      default: if (!seen[STATUS_BUSY] || seen[STATUS_DONE] || seen[STATUS_ABORTED])
+                 fail($sformatf("MB_STATUS %h in the transfer after a write of MB_CMD was taken", seen));
+    endcase
+    if (outcome < last) fail($sformatf("rst_n later in the transfer, yet outcome %0d after %0d", outcome, last));
+    last = outcome;
+    wait_race_outcomes[outcome]++;
+
+    poll_idle(u_ahb.cycle_count, status, 80);
+    if (outcome > 0 && status[STATUS_DONE] == status[STATUS_ABORTED])
+      fail($sformatf("MB_STATUS %h after a command taken as rst_n fell", status));
+    wait_clk(10);
+    if (clear_busy) clear_core_reset_busy();
+    else settle_core_reset();
+    wait_clk(14);
+    u_model.mask_row(target / 4, 0);
+    config_check(target, tap);
+  endtask
+
+  // CORE_RESET cleared by a write of MB_STATUS while a command is in flight
+  task automatic clear_core_reset_busy();
+    logic [31:0] status;
+    ahb_request request;
+    int id;
+    ahb_result result;
+    wait_core_ready();
+    read_status(status);
+    if (!status[STATUS_CORE_RESET]) fail($sformatf("MB_STATUS %h after a core reset, CORE_RESET clear", status));
+    u_ahb.issue(u_ahb.word(1'b1, MB_CMD, command_word(LAG_TARGET, 0, 0), RESPONSE_OKAY), id);
+    u_ahb.issue(u_ahb.word(1'b1, MB_STATUS, 32'h0000_0010, RESPONSE_OKAY), id);
+    request = u_ahb.word(1'b0, MB_STATUS, '0, RESPONSE_OKAY);
+    request.rdata_expected = status_word(1, 0, 0, 0, 0);
+    request.rdata_mask = '1;
+    u_ahb.issue(request, id);
+    u_ahb.await(id, result);
+    expect_core_reset = 0;
+    poll_idle(result.cycle, status);
+    if (status !== status_word(0, 1, 0, 0, 0))
+      fail($sformatf("MB_STATUS %h after CORE_RESET was cleared while BUSY", status));
+  endtask
+
   int race_done = 0;
   int race_aborted = 0;
 
@@ -1491,6 +1851,7 @@ module xtc_tb;
     int target;
     int tap;
     int id;
+    longint taken;
     ahb_result result;
     target = $urandom_range(TILES - 1, 0);
     tap = $urandom_range(TAPS - 1, 0);
@@ -1500,12 +1861,13 @@ module xtc_tb;
       u_model.config_write(target, tap, value);
       u_ahb.issue(u_ahb.word(1'b1, MB_WDATA, {16'h0, value}, RESPONSE_OKAY), id);
       u_ahb.issue(u_ahb.word(1'b1, MB_CMD, command_word(target, tap, 1), RESPONSE_OKAY), id);
-      u_ahb.await(id, result);
+      u_ahb.await_taken(id, taken);
     end
     wait_clk(delay);
     core_reset_pulse(width);
     if (pending) begin
-      poll_idle(result.cycle, status, 60 + width);
+      u_ahb.await(id, result);
+      poll_idle(taken, status, 60 + width);
       if (status[STATUS_DONE] == status[STATUS_ABORTED])
         fail($sformatf("MB_STATUS %h after a reset %0d cycles wide, %0d after the command", status, width, delay));
       if (status[STATUS_ABORTED] && !status[STATUS_CORE_RESET])
@@ -1527,8 +1889,8 @@ module xtc_tb;
   int read_load_index = -1;
 
   // MB_RDATA is read back to back after the command. Read j shows the value
-  // loaded at edge j of hclk after the command was taken, which is where the
-  // fabric saw the acknowledge. The first read finds that edge, and the
+  // loaded at edge j + 1 of hclk after the command was taken, which is where
+  // the fabric saw the acknowledge. The first read finds that edge, and the
   // others put the reset a given number of clk cycles after it.
   task automatic read_race(int offset);
     logic [31:0] status;
@@ -1591,6 +1953,7 @@ module xtc_tb;
 
   task automatic run_reset_race();
     logic [31:0] status;
+    int last_outcome;
     int delays [12] = '{0, 1, 2, 3, 4, 5, 7, 9, 12, 16, 24, 40};
     int widths [12] = '{13, 14, 15, 13, 17, 14, 20, 15, 25, 13, 52, 14};
     start_up(1);
@@ -1618,6 +1981,16 @@ module xtc_tb;
     race_case(5, 14, 0);
     $display("FIGURE race_done %0d", race_done);
     $display("FIGURE race_aborted %0d", race_aborted);
+
+    // rst_n moved across the wait cycle of a write of MB_CMD
+    last_outcome = 0;
+    for (int position = -2; position <= 0; position++)
+      for (int late = 0; late < 2; late++) wait_race(position, late, last_outcome, position == 0 && late == 1);
+    $display("FIGURE wait_race_refused %0d", wait_race_outcomes[0]);
+    $display("FIGURE wait_race_aborted %0d", wait_race_outcomes[1]);
+    $display("FIGURE wait_race_busy %0d", wait_race_outcomes[2]);
+    foreach (wait_race_outcomes[i])
+      if (wait_race_outcomes[i] == 0) fail($sformatf("no rst_n position gave outcome %0d of a write of MB_CMD", i));
 
     // a read that the fabric has just seen acknowledged, then a core reset
     traffic(100, 100, 100);
@@ -1658,6 +2031,7 @@ module xtc_tb;
     int target;
     int tap;
     int id;
+    longint taken;
     ahb_result result;
     foreach (tiles[i]) begin
       tiles[i] = $urandom_range(TILES - 1, 0);
@@ -1674,7 +2048,7 @@ module xtc_tb;
       u_model.mask_row(target / 4, 1);
       u_ahb.issue(u_ahb.word(1'b1, MB_WDATA, {16'h0, random_coefficient(2000) | 16'h0101}, RESPONSE_OKAY), id);
       u_ahb.issue(u_ahb.word(1'b1, MB_CMD, command_word(target, tap, 1), RESPONSE_OKAY), id);
-      u_ahb.await(id, result);
+      u_ahb.await_taken(id, taken);
     end else begin
       wait_hclk(1);
     end
@@ -1683,7 +2057,8 @@ module xtc_tb;
     else $display("rst_n falls %0.3f ns after a rising edge of hclk, no command pending", offset);
     core_reset_exact(early);
     if (pending) begin
-      poll_idle(result.cycle, status, 60);
+      u_ahb.await(id, result);
+      poll_idle(taken, status, 60);
       if (status[STATUS_DONE] !== 1'b0 || status[STATUS_ABORTED] !== 1'b1 || status[STATUS_CORE_RESET] !== 1'b1)
         fail($sformatf("MB_STATUS %h after a minimum core reset with a command pending, expected ABORTED", status));
       else minimum_aborted++;

@@ -25,6 +25,16 @@ package xtc_tb_pkg;
   localparam int RESPONSE_ERROR = 1;
   localparam int RESPONSE_ANY = 2;
 
+  // how the master treats the next transfer when this one gets ERROR
+  localparam int CANCEL_NONE = 0;
+  localparam int CANCEL_FIRST = 1;
+  localparam int CANCEL_SECOND = 2;
+
+  localparam int KIND_READ = 0;
+  localparam int KIND_WRITE = 1;
+  localparam int KIND_COMMAND = 2;
+  localparam int KIND_ERROR = 3;
+
   typedef struct {
     bit        sel;
     bit [1:0]  trans;
@@ -36,12 +46,19 @@ package xtc_tb_pkg;
     bit [31:0] rdata_expected;
     bit [31:0] rdata_mask;
     int        other_wait;
+    int        cancel_next;
+    int        reset_edge;
   } ahb_request;
 
+  // taken is the cycle count at the edge that ends the wait cycle of a write
+  // of MB_CMD, or at the end of the data phase of any other transfer
   typedef struct {
     bit        error;
+    bit        reset;
+    bit        cancelled;
     bit [31:0] rdata;
     longint    cycle;
+    longint    taken;
   } ahb_result;
 
   int error_count = 0;
