@@ -38,3 +38,19 @@ scan-shift-top:
 	grep -q "SCAN SHIFT PASS" build/xtc_top/scan_shift/sim.log
 
 own-checks-tile: check-fanout-tile check-vt-tile scan-shift-tile
+
+# AHB-Lite port paths of the routed top by group; none may lead from an
+# input port to hreadyout, hresp or hrdata
+AHB_LAYOUT ?= top-final
+AHB_RESULTS ?= $(TOP_RESULTS)
+AHB_BUILD ?= build/xtc_top/ahb_paths
+
+.PHONY: top-ahb-paths
+top-ahb-paths: $(AHB_LAYOUT)
+	mkdir -p $(AHB_BUILD)
+	DB=$(AHB_RESULTS)/6_final.odb SPEF=$(AHB_RESULTS)/6_final.spef OUT=$(AHB_BUILD)/paths.txt \
+	  CORNERS="slow fast" ASAP7_USE_VT="$(TOP_FLAVOURS)" TILE_VIEWS=$(TILE_VIEWS) \
+	  $(ROUTER) -threads $(TOP_THREADS) -exit -no_init scripts/ahb_paths.tcl > $(AHB_BUILD)/paths.log 2>&1 \
+	  || { tail -20 $(AHB_BUILD)/paths.log; exit 1; }
+	awk '/^inputs to outputs / { seen++; if ($$NF != 0) found++ } END { exit !(seen == 2 && !found) }' $(AHB_BUILD)/paths.txt \
+	  || { echo "input-to-output paths on the AHB-Lite ports"; exit 1; }

@@ -87,6 +87,13 @@ handoff: $(HANDOFF_LAYOUT)
 	done; \
 	exit $$status
 
+# no arc from an input port to the AHB-Lite outputs but test_mode's to
+# CORE_NOT_READY (integration notes, section AHB-Lite timing)
+	for corner in $(HANDOFF_CORNERS); do \
+	  python3 scripts/check_arcs.py --liberty $(HANDOFF)/xtc_top_$$corner.lib \
+	    --outputs hreadyout hresp 'hrdata*' --clocks hclk --allow 'test_mode:hrdata[3]' || exit 1; \
+	done
+
 # manifest
 	cd $(HANDOFF) && for view in $(HANDOFF_VIEWS); do \
 	  test -s $$view || { echo "missing or empty: $$view" >&2; exit 1; }; \
