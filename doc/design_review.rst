@@ -405,10 +405,209 @@ that now cover them. The bench runs named are those of the patched bench
 Changes after the review
 ------------------------
 
-Two changes to the plan came after the review and have not had a review of
-their own. Column 3's hop stage also subtracts its partial sum from the
-scaled ADC sample, which shortens stage 8 and keeps the latency at 9
-(specification, section Pipeline); the flat timing of the routed top
-covers the path. TAPS is 28, the top of the accepted range, because the
-placed tile is far below the planned 26,000 cells (specification, sections
-TAPS and Cell counts as built). The bench runs at 28 taps.
+Two changes to the plan came after the review. Column 3's hop stage also
+subtracts its partial sum from the scaled ADC sample (specification,
+section Pipeline). It was reviewed with release 1.2, in case P6, and its
+timing margin in case P1. TAPS is 28, the top of the accepted range,
+because the placed tile is far below the planned 26,000 cells
+(specification, sections TAPS and Cell counts as built). That change has
+had no review of its own. The bench runs at 28 taps.
+
+Release 1.2 review
+------------------
+
+Release 1.2 draws less power for the same function at the same clock
+(document Power). Its plan and the changes that carry it out were reviewed
+by a reviewer who had no part in them. The changes are the clock gate on
+each tap's adaptation terms (M2), the AND gates on the tile chain inputs
+(M3), the router's power pricing with slack spent for area and power (M1)
+and larger clock clusters (M4, M5). No release 1.2 top had been routed, so
+the tile was judged on its runs t1 to t5 against base-tile-so-1, and the
+top on the routed top of base-top-so-1, timed once with the tile views of
+t5. Tile figures come from timing sessions on each layout, extracted with
+the sign-off command's rules, setup at SS and hold at FF. P1 and P2 are the
+faults found, P6 and P7 gaps in the specification, and the other rows are
+cases worked without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 26 20 12
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - P1
+     - medium
+     - Setup at SS once every repair gives slack beyond the target for area
+       and power (M1, run t1). Inside the tile no path comes near the
+       limit. The worst slack went from +36.8 to +39.6 ps, and the losses
+       fell where there was room: ``psum`` outputs up to 49 ps (to
+       +120.0 ps), the configuration read registers 43 ps, the sign history
+       and error signs 27 to 33 ps, the partial sums 10 to 11 ps (to
+       +47.7 ps). The flow reads these paths as worse than sign-off does
+       (+17.5 ps on its global-route parasitics against +39.6 ps), and no
+       case was found where the tile fails setup where its flow met. For
+       hold the extraction works the other way, and the flow's 10 ps margin
+       reads +6.5 ps (t4) and +6.6 ps (t5) at FF. The top can fail. Its
+       worst path, the column-3 subtraction of the partial-sum hop
+       (+45.1 ps at SS), takes about 700 ps from the tile's ``psum`` pin to
+       the register, setup included, and the hop registers are among the
+       earliest of the array (from 440.8 ps, against 494.9 to 518.6 ps for
+       the tiles' registers in the flat clock array at SS).
+       The path lives on the 185 to 190 ps that the tile leaves unused of
+       its 600 ps output budget on these bits, and nothing in the tile's
+       constraints keeps them. In t5 ``psum[23]`` to ``psum[26]`` have 24
+       to 28 ps less slack than the base while the tile still reads at
+       least +157 ps there. With the t5 views on the release 1.1 top the
+       path reads +0.8 ps, P2 taking the rest.
+     - Give ``psum`` the output delay that the column-3 hop needs, derived
+       in the specification (Timing budgets) from the routed top, so that
+       the router cannot spend the hop's share. From base-top-so-1 that is
+       about 740 ps (600 ps, plus the 187 ps left on ``psum[21]``, less the
+       top's 45 ps), which t5 meets with about 15 ps on ``psum[26]``.
+       Clocking the hop registers with the tiles would lower it by as much
+       as they now arrive early.
+     - none yet. No tile run can show it. The top's sign-off setup at SS
+       and stage 7 of the per-stage slack table on the release 1.2 top
+       (top-1) will.
+     - open
+   * - P2
+     - medium
+     - Clock arrivals after M2 and M4, and the tile views that the top
+       balances to. The release 1.2 tile's tree is later. The mean register
+       arrival at SS is 170.3 ps in t1, 195.1 ps in t4 (M2), 200.4 ps in t3
+       (M4) and 208.0 ps in t5 (both), and the latest register moves from
+       189.3 to 225.5 ps, while at FF the mean moves only from 92.5 to
+       105.5 ps. The tile's own checks count from its own mean and see
+       nothing (skew 31.6 ps, clock-pin slew 33.3 ps at TT against 60). The
+       top's clock balance reads the slow view and puts the top's registers
+       level with each tile's latest register. In release 1.1 the array had
+       22 ps of its 100 ps skew left (tiles up to 518.6 ps, hop registers
+       from 440.8 ps). If the top follows, the insertion delay goes to about
+       555 ps of 600 and every top leaf takes about 36 ps more delay, which
+       is clock power that M5 means to save. If it does not, the skew
+       reaches about 114 ps. With the t5 views on the unchanged top the
+       column-3 hop loses 44 ps (P1). Hold at FF holds. With the t5 views
+       the worst hold across a tile boundary is +38.8 ps (``psum`` to the
+       column-3 subtraction), the configuration read-back +48.4 ps and the
+       tile inputs at least +51.0 ps. A top that follows the tile at SS
+       moves its registers only about 12 ps later against the tiles at FF,
+       because the tile's added delay is mostly slew in RVT leaves (2.9
+       times as long at SS as at FF) and the top's LVT tree scales by 1.6.
+       Inside the tile the 28 gated branches fall within the tile's window
+       (term registers 196.5 to 217.3 ps at SS), hold at the term registers
+       is at least +10.7 ps and at their gates' enables +69.9 ps, and the
+       worst hold is +6.6 ps at FF on a ``sgn_data`` input.
+     - Keep the tile's insertion delay at release 1.1's (mean about 170 ps
+       at SS), with leaf buffers strong enough for 30 sinks or a latency
+       target for the tree builder, and give the tile's share of the
+       array's skew a figure in the specification (Clock distribution)
+       next to the 250 ps of insertion. Then check the rebuilt top with the
+       clock array script and the per-stage hold at FF.
+     - runs t1, t3, t4 and t5 for the arrivals. The clock array and the
+       per-stage table on the release 1.2 top, not yet run.
+     - open
+   * - P3
+     - none
+     - Register fan-out after M2 and M3. ``step`` is a gate output that
+       drives ``change`` and its tap's clock gate, so no register gains a
+       load. On the routed netlists of t4 and t5 the most loads are 24, on
+       a step-mask copy as in the base, the error-sign copies drive at most
+       19, the term registers at most 21, and ``error_valid`` and
+       ``sample_valid`` one each. A term gate drives its four registers and
+       a bank gate 16. ``scan_en`` is a port, and at the top it now also
+       feeds the 96 AND gates through its buffer tree, which the sign-off
+       electrical check judges. Note that the limit has no margin in any
+       release (24 of 24), and in t1 remapping brought six ``double_high``
+       registers to 24.
+     - none needed
+     - ``scripts/check_fanout.py`` on the routed tile (t4, t5). On the
+       release 1.2 top, not yet run.
+     - passes on the tile
+   * - P4
+     - none
+     - Static IR drop with the new cells. The 28 term gates (1.3 uW each on
+       the workload) lie along the tile's west edge in 10 um windows that
+       draw 96 to 178 uW, against a mean of 200 and a peak of 441 uW, and
+       the 112 registers behind them no longer clock in every cycle. The 96
+       AND gates hold their outputs still in functional mode, where power
+       and drop are judged, so the chain wires across the array stop
+       switching. The top's worst VSS points are tile pins (1.37% against
+       its 2%) and a leaf buffer of a gated branch in the east strip, which
+       stands only about 0.1 mV above the cells beside it. M5's leaves of
+       up to 24 sinks therefore add a fraction of a millivolt there, while
+       each tile draws about 13% less. The tile drew 0.18% of its 1% in the
+       base.
+     - none needed
+     - sign-off ``ir`` of both levels on the release 1.2 layouts; the top
+       not yet run
+     - passes on the base figures
+   * - P5
+     - none
+     - The new gates in every mode and reset. In shift the term gates'
+       test enable is ``scan_en``, so the term registers shift, and the AND
+       gates pass ``scan_in``. In capture (``test_mode`` high, ``scan_en``
+       low) the term gates follow ``step`` as the other gates follow their
+       enables, and the AND gates hold the tile chain inputs at 0, which
+       capture does not read. The tiles' copies of ``rst_n`` clear
+       ``change`` and hold ``step`` low through ``adapt``, and ``hresetn``
+       reaches neither change. A coefficient reads its terms only in a
+       cycle with ``change`` high, and both load on the same edge, so the
+       terms it reads are those of release 1.1 in every case: a write in
+       the same cycle as a step (the write wins), FREEZE set while a step is
+       pending, ERR_LAG moving the signs, the first cycles after a reset.
+       The term registers now stay unknown after power-up until their
+       tap's first step, and nothing reads them before it. A simulation of
+       the release 1.1 and 1.2 tiles side by side on the same random inputs
+       ran 2,000,000 cycles with 677 resets, 58,552 writes landing on an
+       update and 421,897 steps while frozen, with no difference in
+       ``psum`` or ``cfg_rdata``. With the term gate enabled on
+       ``adapt & both`` it found 18,675 in 20,000 cycles.
+     - none needed. The side-by-side simulation would make a lasting test
+       of the tile.
+     - all twelve bench runs on the release 1.2 RTL (``test=core_reset``
+       also adapts with ``test_mode`` high and ``scan_en`` low), ``make
+       xcheck``, and the scan shift of t5's routed netlist, which fails on
+       chain 1 with one term gate's test enable tied low. No bench run puts
+       a write or a FREEZE change on a step, because every write either
+       holds the error signs off around it or lands on frozen tiles, and
+       none raises ``scan_en``. The AND gates' shift path rests on the scan
+       shift of the routed top, not yet run.
+     - passes
+   * - P6
+     - low
+     - Column 3's hop stage (``g_subtract`` in the row sum), which forms
+       64 x ADC minus the column's partial sum. The aligned sample leaves
+       the fifth alignment register in the cycle in which the tile's
+       stage-6 sum is ready, so both meet at stage 7 and the latency stays
+       9. Both operands are sign-extended to 24 bits. The result lies
+       within -1,081,343 and 1,081,280 and the four-way sum of stage 8
+       within -4,227,068 and 4,227,008, and 28 full-scale taps reach only
+       860,160, so neither stage can wrap and only stage 9 saturates. The
+       hop registers have no reset and their gate opens on the aligned
+       valid or the reset, while ``hop_valid``, ``residual_valid`` and the
+       ``out_*`` registers clear, so ``out_data`` is zero after a reset.
+       The fault is in the timing. The subtraction made this hop the top's
+       worst path (stage 7 at +32.1 ps in the per-stage table, +45.1 ps in
+       base-top-so-1), while the hops of columns 0 to 2, the long ones,
+       keep at least +174 ps with the t5 views. The specification gives it
+       as the stage with time left, and no budget covers it (P1).
+     - State the column-3 hop's split between tile and top in the
+       specification (Pipeline, Timing budgets), as P1 sets it.
+     - ``test=latency`` (9 cycles), ``test=saturation``, ``make xcheck``,
+       and stage 7 of the per-stage slack table
+     - function passes, budget open
+   * - P7
+     - low
+     - The specification does not describe the release 1.2 RTL. Its
+       section Clock gating says that every gate's enable includes its
+       local reset, so gated registers take their reset values. The term
+       gates are the exception, because a reset holds their enable low and
+       their registers have no reset. Its section Scan does not say that
+       the tile chain inputs are held at 0 outside shift.
+     - State both in the specification.
+     - the documents
+     - open
