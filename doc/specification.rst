@@ -237,10 +237,12 @@ Interface and the reference model change with it. The ADC samples are
 delayed by the alignment registers so that they reach stage 8 with their
 partial sums. The hop from the partial-sum register of column 0 to the east
 strip is about 250 um on M6, driven by repeaters in the channels, and it has
-a cycle to itself. Column 3 abuts the east strip, so its hop stage has time
-left and also subtracts its partial sum from the scaled ADC sample. Stage 8
-then adds four operands rather than five, and the ADC samples need one
-alignment register fewer.
+a cycle to itself. Column 3 abuts the east strip, so its hop stage has a
+short wire and also subtracts its partial sum from the scaled ADC sample.
+Stage 8 then adds four operands rather than five, and the ADC samples need
+one alignment register fewer. The subtraction makes column 3's hop the
+top's tightest stage, so the tile's ``psum`` has a tighter output budget
+than its other ports (section Timing budgets).
 
 The error signs enter at the east edge, are re-timed once for their row and
 once at the tile, and change the coefficients five cycles after they are
@@ -321,7 +323,12 @@ Clock gates are the kit's ICG cells behind the wrapper ``xtc_clock_gate``,
 with the test enable tied to ``scan_en``. They gate the coefficient bank on
 adaptation and writes, the datapath stage registers on the valid pipeline,
 and the AHB registers on their write enables. Every gate's enable includes
-its local reset, so gated registers take their reset values.
+its local reset, so gated registers take their reset values, with one
+exception. From release 1.2 the four adaptation-term registers of each tap
+(direction and step size, in ``u_error``) load only in a cycle whose term
+steps the coefficient, behind a gate of their own. They have no reset, a
+reset holds their gate closed, and a coefficient reads them only with
+``change``, which does reset.
 
 Scan
 ~~~~
@@ -349,7 +356,10 @@ and shift at 4.0 ns in both domains.
 
 The tile holds about 1,000 to 1,300 flops at 24 taps, so six chains cover the
 accepted tap range. ``scan_en`` is distributed by a buffer tree from the
-south strip.
+south strip. From release 1.2 the top passes ``scan_in`` to the tile chains
+through an AND gate with ``scan_en``, so the chain inputs are held at 0 in
+functional and capture modes, where no tile reads them, and the wires
+across the array stay still.
 
 Floorplan
 ---------
@@ -718,8 +728,14 @@ arcs.
 All tile ports are registered inside the tile. The hardened tile is
 constrained with 600 ps input and output delays relative to ``clk``, which
 leaves 370 ps inside the tile at each edge and 600 ps to the top for the
-wire between a tile pin and the top's register. These tile budgets are
-checked by flat timing of the routed top.
+wire between a tile pin and the top's register. ``psum`` has 740 ps
+outside instead. Column 3's hop stage subtracts the tile's partial sum
+from the scaled ADC sample in the same cycle, and from the routed top of
+run base-top-so-1 that path takes about 700 ps from the ``psum`` pin, setup
+included, with the hop registers among the earliest clocked of the array.
+At 600 ps the tile could spend the rest, as the router does once it gives
+slack for power (design review, case P1). These tile budgets are checked by
+flat timing of the routed top.
 
 Targets
 -------

@@ -163,6 +163,7 @@ module xtc_tile (
     .COPIES (ERROR_COPIES)
   ) u_error (
     .clk           (clk),
+    .scan_en       (scan_en),
     .reset         (local_reset[0]),
     .err_valid     (err_valid),
     .err_sign      (err_sign),

@@ -3,6 +3,7 @@ module xtc_tile_error #(
   parameter int COPIES = 4
 ) (
   input  logic            clk,
+  input  logic            scan_en,
   input  logic            reset,
   input  logic            err_valid,
   input  logic [1:0]      err_sign,
@@ -62,8 +63,26 @@ module xtc_tile_error #(
     assign either       = sign_valid[k+1] ^ sign_valid[k];
     assign down         = sign_valid[k+1] ? earlier_down : later_down;
 
+    logic step;
+    logic term_clk;
+
+    assign step = adapt & (both | either);
+
     always_ff @(posedge clk) begin
-      change[k]      <= adapt & (both | either);
+      change[k] <= step;
+    end
+
+    // The direction and size are read only with change, so they load only
+    // with it. The coefficient's update logic then stays still between
+    // steps, which takes about two thirds of its switching on the workload.
+    xtc_clock_gate u_term_gate (
+      .clk       (clk),
+      .enable    (step),
+      .scan_en   (scan_en),
+      .gated_clk (term_clk)
+    );
+
+    always_ff @(posedge term_clk) begin
       down_low[k]    <= down;
       down_high[k]   <= down;
       double_low[k]  <= both;

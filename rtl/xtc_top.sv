@@ -39,6 +39,8 @@ module xtc_top (
   logic        sign_sample;
   logic [4:0]  err_lag;
 
+  logic [95:0] tile_scan_in;
+
   logic [1:0]  column_sym_valid [4];
   logic [7:0]  column_sym_data [4];
   logic [1:0]  column_sgn_valid [4];
@@ -175,6 +177,10 @@ module xtc_top (
   // every row carries the same valid
   assign out_valid = row_out_valid[0];
 
+  // Scan data reaches the tiles only while shifting, so that the scan-in
+  // wires across the array stay still in functional mode.
+  assign tile_scan_in = scan_in[95:0] & {96{scan_en}};
+
   // tile t = 4v + a: victim row v, aggressor column a
   for (genvar v = 0; v < 4; v++) begin : g_victim
     for (genvar a = 0; a < 4; a++) begin : g_aggressor
@@ -196,7 +202,7 @@ module xtc_top (
         .cfg_rdata  (cfg_rdata[4*v + a]),
         .scan_en    (scan_en),
         .test_mode  (test_mode),
-        .scan_in    (scan_in[6*(4*v + a) +: 6]),
+        .scan_in    (tile_scan_in[6*(4*v + a) +: 6]),
         .scan_out   (scan_out[6*(4*v + a) +: 6])
       );
     end
