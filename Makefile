@@ -4,8 +4,8 @@
 CI_TARGETS :=
 
 include $(sort $(wildcard tools/*.mk))
-include $(sort $(wildcard flow/*.mk))
 include $(sort $(wildcard tb/*.mk))
+include $(sort $(wildcard flow/*.mk))
 
 .PHONY: all ci ci-targets
 all: tile-views

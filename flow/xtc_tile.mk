@@ -14,6 +14,7 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TILE_THREADS) \
 	"DONT_USE_CELLS=$(TILE_DONT_USE)" \
 	SYNTH_NETLIST_FILES=$(abspath $(TILE_BUILD)/synth/synth.v) \
+	POWER_VCD=$(abspath $(TILE_POWER_VCD)) \
 	TILE_OUTLINE=$(abspath $(TILE_BUILD)/floorplan/xtc_tile.mk)
 
 define tile_report
@@ -31,7 +32,11 @@ tile_hash = $(shell { echo '$(1)'; cat $(2); } | sha256sum | cut -c1-16)
 
 TILE_SYNTH := $(TILE_BUILD)/stamps/synth.$(call tile_hash,$(TILE_FLAVOURS),$(TILE_RTL) constraints/xtc_tile.sdc $(SYNTH_SCRIPT))
 TILE_FLOORPLAN := $(TILE_BUILD)/stamps/floorplan.$(call tile_hash,$(TILE_SYNTH),$(TILE_CONFIG) scripts/floorplan.py flow/xtc_tile/pdn.tcl flow/xtc_tile/straps.tcl flow/common/scan_swap.tcl)
-TILE_PLACE := $(TILE_BUILD)/stamps/place.$(call tile_hash,$(TILE_FLOORPLAN),flow/common/scan_stitch.tcl flow/xtc_tile/write_def.tcl)
+# The workload's port activity follows from the sources that make it, so
+# those are hashed; the file itself is made before placement.
+TILE_POWER_VCD ?= $(POWER_VCD_TILE)
+TILE_POWER_KEY := $(if $(TILE_POWER_VCD),$(BENCH_DESIGN) $(BENCH_FILES) tests/power/xtc_power_vcd.sv tools/power.tcl flow/common/power.tcl)
+TILE_PLACE := $(TILE_BUILD)/stamps/place.$(call tile_hash,$(TILE_FLOORPLAN) $(TILE_POWER_VCD),flow/common/scan_stitch.tcl flow/xtc_tile/write_def.tcl $(TILE_POWER_KEY))
 TILE_CTS := $(TILE_BUILD)/stamps/cts.$(call tile_hash,$(TILE_PLACE),flow/xtc_tile/post_cts.tcl)
 TILE_ROUTE := $(TILE_BUILD)/stamps/route.$(call tile_hash,$(TILE_CTS),$(TILE_CONFIG))
 TILE_FINAL := $(TILE_BUILD)/stamps/final.$(call tile_hash,$(TILE_ROUTE),$(TILE_CONFIG))
@@ -66,7 +71,7 @@ $(TILE_FLOORPLAN): $(TILE_SYNTH)
 	$(TILE_ORFS) do-floorplan
 	touch $@
 
-$(TILE_PLACE): $(TILE_FLOORPLAN)
+$(TILE_PLACE): $(TILE_FLOORPLAN) | $(TILE_POWER_VCD)
 	rm -f $(TILE_BUILD)/stamps/place.*
 	$(TILE_ORFS) do-place
 	DB=$(TILE_RESULTS)/3_place.odb DEF=$(TILE_BUILD)/placed.def \

@@ -20,6 +20,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TOP_THREADS) \
 	"DONT_USE_CELLS=$(TOP_DONT_USE)" \
 	SYNTH_NETLIST_FILES=$(abspath $(TOP_BUILD)/synth/synth.v) \
+	POWER_VCD=$(abspath $(TOP_POWER_VCD)) \
 	TOP_FLOORPLAN_DIR=$(abspath $(TOP_BUILD)/floorplan) \
 	SET_RC_TCL=$(abspath flow/xtc_top/wire_rc.tcl) \
 	TILE_LEF=$(abspath $(TILE_LEF)) \
@@ -51,7 +52,11 @@ endif
 
 TOP_SYNTH := $(TOP_BUILD)/stamps/synth.$(call top_hash,$(TOP_FLAVOURS) $(TOP_TILE_KEY),$(TOP_RTL) constraints/xtc_top.sdc $(SYNTH_SCRIPT) $(TOP_TILE_FILES))
 TOP_FLOORPLAN := $(TOP_BUILD)/stamps/floorplan.$(call top_hash,$(TOP_SYNTH),scripts/floorplan.py $(TOP_CONFIG) flow/xtc_top/macros.tcl flow/xtc_top/regions.tcl flow/xtc_top/pdn.tcl flow/xtc_top/pdn_cleanup.tcl flow/xtc_top/wire_rc.tcl flow/common/scan_swap.tcl)
-TOP_PLACE := $(TOP_BUILD)/stamps/place.$(call top_hash,$(TOP_FLOORPLAN),flow/common/scan_stitch.tcl flow/xtc_top/port_buffers.tcl flow/xtc_top/report_place.tcl flow/xtc_top/image.tcl)
+# The workload's port activity follows from the sources that make it, so
+# those are hashed; the file itself is made before placement.
+TOP_POWER_VCD ?= $(POWER_VCD_TOP)
+TOP_POWER_KEY := $(if $(TOP_POWER_VCD),$(BENCH_DESIGN) $(BENCH_FILES) tests/power/xtc_power_vcd.sv tools/power.tcl flow/common/power.tcl)
+TOP_PLACE := $(TOP_BUILD)/stamps/place.$(call top_hash,$(TOP_FLOORPLAN) $(TOP_POWER_VCD),flow/common/scan_stitch.tcl flow/xtc_top/port_buffers.tcl flow/xtc_top/report_place.tcl flow/xtc_top/image.tcl $(TOP_POWER_KEY))
 TOP_CTS := $(TOP_BUILD)/stamps/cts.$(call top_hash,$(TOP_PLACE),flow/xtc_top/clock_tree.tcl flow/xtc_top/clock_balance.tcl flow/xtc_top/post_cts.tcl)
 TOP_ROUTE := $(TOP_BUILD)/stamps/route.$(call top_hash,$(TOP_CTS),$(TOP_CONFIG) flow/xtc_top/global_route.tcl)
 TOP_ECO := $(TOP_BUILD)/stamps/eco.$(call top_hash,$(TOP_ROUTE),flow/xtc_top/eco.tcl flow/xtc_top/libraries.tcl)
@@ -90,7 +95,7 @@ $(TOP_FLOORPLAN): $(TOP_SYNTH)
 	$(TOP_ORFS) do-floorplan
 	touch $@
 
-$(TOP_PLACE): $(TOP_FLOORPLAN)
+$(TOP_PLACE): $(TOP_FLOORPLAN) | $(TOP_POWER_VCD)
 	rm -f $(TOP_BUILD)/stamps/place.*
 	$(TOP_ORFS) do-place
 	DB=$(TOP_RESULTS)/3_place.odb DEF=$(TOP_BUILD)/placed.def \

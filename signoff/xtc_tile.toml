@@ -18,10 +18,14 @@ output_ns = [0.0, 0.6]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+# the layout's build folder; an experiment names its own with -D layout=...
+[vars]
+layout = "build/xtc_tile"
+
 [files]
-synth = "build/xtc_tile/synth/synth.v"
-def = "build/xtc_tile/final.def"
-gds = "build/xtc_tile/final.gds"
+synth = "$layout/synth/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }

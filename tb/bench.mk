@@ -98,3 +98,36 @@ bench-full-fault:
 	  BENCH_FULL_LOGS=$(BENCH_FAULT_BUILD)/full BENCH_FULL_RUNS=$(BENCH_FAULT_RUN)
 	grep '^BENCH PASS$$' $(BENCH_FAULT_BUILD)/fast/run.fabric_reset.log
 	grep 'read-back: target .* reads 000[1-9a-f], expected 0000' $(BENCH_FAULT_BUILD)/full/run.fabric_reset.log
+
+# Port activity of the measured tile and of the top on the workload run, as
+# VCD files that the router prices power with. A first run gives the
+# workload's window, 2,000 core cycles, which the second one writes.
+POWER_VCD_BUILD := build/power_vcd
+POWER_VCD_TILE := $(POWER_VCD_BUILD)/xtc_tile_ports.vcd
+POWER_VCD_TOP := $(POWER_VCD_BUILD)/xtc_top_ports.vcd
+POWER_VCD_PATH := $(shell python3 -c 'import json; print("xtc_tb." + json.load(open("designs/xtc_tile.json"))["bench"]["instance"])')
+POWER_VCD_RUN = $< +verilator+seed+1 +test=workload +period_ns=$(BENCH_PERIOD_NS)
+
+$(POWER_VCD_BUILD)/verilator/xtc_tb: $(BENCH_DESIGN) $(BENCH_FILES) tests/power/xtc_power_vcd.sv
+	mkdir -p $(POWER_VCD_BUILD)
+	$(BENCH_VERILATE) --Mdir $(POWER_VCD_BUILD)/verilator \
+	  $(BENCH_CELLS) $(BENCH_DESIGN) $(BENCH_FILES) tests/power/xtc_power_vcd.sv > $(POWER_VCD_BUILD)/verilator.log 2>&1
+
+$(POWER_VCD_TILE) $(POWER_VCD_TOP) &: $(POWER_VCD_BUILD)/verilator/xtc_tb
+	$(POWER_VCD_RUN) > $(POWER_VCD_BUILD)/window.log 2>&1
+	$(call bench_verdict,$(POWER_VCD_BUILD)/window.log)
+	from=$$(awk '/^FIGURE workload_start_ns/ { print $$3 }' $(POWER_VCD_BUILD)/window.log); \
+	to=$$(awk '/^FIGURE workload_end_ns/ { print $$3 }' $(POWER_VCD_BUILD)/window.log); \
+	test -n "$$from" && test -n "$$to" || { echo "no workload window in $(POWER_VCD_BUILD)/window.log"; exit 1; }; \
+	$(POWER_VCD_RUN) +power_vcd_from_ns=$$from +power_vcd_to_ns=$$to \
+	  +power_vcd_tile=$(POWER_VCD_TILE) '+power_vcd_tile_path=$(POWER_VCD_PATH)' +power_vcd_top=$(POWER_VCD_TOP) \
+	  > $(POWER_VCD_BUILD)/run.log 2>&1; \
+	$(call bench_verdict,$(POWER_VCD_BUILD)/run.log) || exit 1; \
+	for vcd in $(POWER_VCD_TILE) $(POWER_VCD_TOP); do \
+	  awk -v from=$$from -v to=$$to '/^#/ { t = substr($$0, 2) / 1000; if (!n++) first = t; last = t } \
+	    END { exit !(n > to - from && first < from + 1 && last > to - 1) }' $$vcd \
+	    || { echo "$$vcd misses the window"; exit 1; }; \
+	done
+
+.PHONY: power-vcd
+power-vcd: $(POWER_VCD_TILE) $(POWER_VCD_TOP)

@@ -29,6 +29,16 @@ export POST_PDN_TCL = $(TILE_FLOW)/straps.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 
+# power
+# POWER_VCD names the workload's port activity, which the router's power
+# hook prices in each step that places or repairs.
+export POWER_VCD
+export PRE_GLOBAL_PLACE_TCL = $(TILE_ROOT)/flow/common/power.tcl
+export PRE_RESIZE_TCL = $(TILE_ROOT)/flow/common/power.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TILE_ROOT)/flow/common/power.tcl
+export PRE_CTS_TCL = $(TILE_ROOT)/flow/common/power.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_ROOT)/flow/common/power.tcl
+
 # placement
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -38,6 +48,11 @@ export SCAN_NOT_LAST = *sync_stage?0?*
 export TNS_END_PERCENT = 100
 
 # clock tree
+# Leaves of up to 30 sinks within 40 um, from buffers of x4 to x8, took a
+# tenth of the tree's power off against the stock clusters (run t5).
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 40
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW)/post_cts.tcl
 # Hold inside a tile reads a few ps worse in flat timing at the top than in

@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 source $::env(TILE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source [file join [file dirname [info script]] .. common power.tcl]
 
 repair_timing_helper
 detailed_placement

@@ -3,6 +3,7 @@
 # 16 leaves, where it balances the top's registers against the insertion delay
 # that each tile's model gives.
 source $::env(TOP_FLOORPLAN_TCL)
+source [file join [file dirname [info script]] .. common power.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -130,18 +131,26 @@ foreach name $clock_cells {
 # behind each gate and balance it against the free registers and the tiles.
 # Built in the same pass as the leaves, every gated branch came out 70 to
 # 250 ps later than its neighbours.
+set clusters {}
+if {[info exists ::env(CTS_CLUSTER_SIZE)]} {
+  lappend clusters -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+}
+if {[info exists ::env(CTS_CLUSTER_DIAMETER)]} {
+  lappend clusters -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+}
+
 set gated {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend gated [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-clock_tree_synthesis -clk_nets $gated -sink_clustering_enable -repair_clock_nets \
+clock_tree_synthesis -clk_nets $gated -sink_clustering_enable {*}$clusters -repair_clock_nets \
   -buf_list $::env(CTS_BUF_LIST)
 
 # leaf trees and hclk, built by the flow's own step
 set local [lmap driver $drivers {[lindex $driver 1] getName}]
 lappend local [[[$block findBTerm hclk] getNet] getName]
-set ::env(CTS_ARGS) [list -clk_nets $local -sink_clustering_enable -repair_clock_nets \
+set ::env(CTS_ARGS) [list -clk_nets $local -sink_clustering_enable {*}$clusters -repair_clock_nets \
   -buf_list $::env(CTS_BUF_LIST)]
 puts "clock trunk [llength $trunk] buffers, H-tree [llength $tree] buffers, [llength $gated] gated trees, [llength $local] leaf trees"

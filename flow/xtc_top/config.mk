@@ -32,6 +32,14 @@ export POST_PDN_TCL = $(TOP_FLOW)/pdn_cleanup.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# power
+# POWER_VCD names the workload's port activity, which the router's power
+# hook prices in each step that places or repairs.
+export POWER_VCD
+export PRE_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/common/power.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_ROOT)/flow/common/power.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/common/power.tcl
+
 # placement
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -48,6 +56,10 @@ export PRE_CTS_TCL = $(TOP_FLOW)/clock_tree.tcl
 export TOP_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
 export TOP_CLOCK_REPEAT = 60
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# Leaves of up to 24 sinks, where the stock clusters gave a median of 10,
+# for less internal power in the leaf buffers.
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 50
 export TOP_TILE_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -18,8 +18,24 @@ foreach inst [$block getInsts] {
   if {[$master getWidth] != round($width * $dbu) || [$master getHeight] != round($height * $dbu)} {
     error "tile abstract is [$master getWidth] x [$master getHeight], the floorplan was made for $width x $height um"
   }
+  # The chain input passes the gate that holds it still outside shift.
+  set bit ""
   set net [[$inst findITerm {scan_in[0]}] getNet]
-  if {$net eq "NULL" || ![regexp {^scan_in\\?\[(\d+)\\?\]$} [$net getName] -> bit]} {
+  if {$net ne "NULL" && ![regexp {^scan_in\\?\[(\d+)\\?\]$} [$net getName] -> bit]} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      foreach input [[$iterm getInst] getITerms] {
+        set source [$input getNet]
+        if {[$input isInputSignal] && $source ne "NULL"
+            && [regexp {^scan_in\\?\[(\d+)\\?\]$} [$source getName] -> bit]} {
+          break
+        }
+      }
+    }
+  }
+  if {$bit eq ""} {
     error "tile [$inst getName]: scan_in\[0\] does not come from a top scan input"
   }
   set tile [expr {$bit / $chains}]

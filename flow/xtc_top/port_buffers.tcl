@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. common power.tcl]
+
 # Port buffering passes by a few address inputs that feed logic directly
 # (haddr[0] and [1] in run top-so-2), and timing repair later removes
 # the buffers of others (haddr[4] to [6]), while sign-off wants a buffer at
