@@ -60,8 +60,3 @@ set_input_delay {*}$outside -max 600 $tile_inputs
 set_input_delay {*}$outside -min 0 $tile_inputs
 set_output_delay {*}$outside -max 600 $tile_outputs
 set_output_delay {*}$outside -min 0 $tile_outputs
-
-# The column-3 hop at the top subtracts the partial sum from the ADC sample
-# in the same stage, so psum leaves the tile within 260 ps and the top keeps
-# 740 ps (specification, section Timing budgets).
-set_output_delay {*}$outside -max 740 [get_ports psum*]

@@ -240,9 +240,8 @@ strip is about 250 um on M6, driven by repeaters in the channels, and it has
 a cycle to itself. Column 3 abuts the east strip, so its hop stage has a
 short wire and also subtracts its partial sum from the scaled ADC sample.
 Stage 8 then adds four operands rather than five, and the ADC samples need
-one alignment register fewer. The subtraction makes column 3's hop the
-top's tightest stage, so the tile's ``psum`` has a tighter output budget
-than its other ports (section Timing budgets).
+one alignment register fewer. The subtraction makes column 3's hop one of
+the top's tightest stages (section Timing budgets).
 
 The error signs enter at the east edge, are re-timed once for their row and
 once at the tile, and change the coefficients five cycles after they are
@@ -660,6 +659,29 @@ because their drops add.
      - 2%
      - 12.6 mV
 
+The power goals are the sign-off command's power check on the whole
+``test=workload`` run of the bench at the typical corner in functional
+mode, the tile measured on the instance ``g_victim[0].g_aggressor[0]``
+and the macro counting each tile at that figure. The document Power gives
+the analysis, the measures and their runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - level
+     - goal
+     - release 1.1
+     - release 1.2
+   * - ``xtc_tile``
+     - at most 7.30 mW
+     - 8.12 mW
+     - 7.07 mW (tile-so-8)
+   * - ``xtc_top`` with 16 tiles
+     - at most 128.0 mW
+     - 142.6 mW
+     - @TOP_POWER_SPEC@ mW (top-so-5)
+
 Timing budgets
 --------------
 
@@ -728,14 +750,15 @@ arcs.
 All tile ports are registered inside the tile. The hardened tile is
 constrained with 600 ps input and output delays relative to ``clk``, which
 leaves 370 ps inside the tile at each edge and 600 ps to the top for the
-wire between a tile pin and the top's register. ``psum`` has 740 ps
-outside instead. Column 3's hop stage subtracts the tile's partial sum
-from the scaled ADC sample in the same cycle, and from the routed top of
-run base-top-so-1 that path takes about 700 ps from the ``psum`` pin, setup
-included, with the hop registers among the earliest clocked of the array.
-At 600 ps the tile could spend the rest, as the router does once it gives
-slack for power (design review, case P1). These tile budgets are checked by
-flat timing of the routed top.
+wire between a tile pin and the top's register. Column 3's hop stage
+subtracts the tile's partial sum from the scaled ADC sample in the same
+cycle, and from the routed top of run base-top-so-1 that path takes about
+700 ps from the ``psum`` pin, setup included, so it lives on output slack
+that the tile's own budget does not hold (design review, case P1). A
+740 ps output budget on ``psum`` was tried in run a2 and cost the tile
+0.17 mW, so the budget stays at 600 ps, and the top's sign-off and flat
+timing, which read the tile's routed views, hold the path. These tile
+budgets are checked by flat timing of the routed top.
 
 Targets
 -------
@@ -775,6 +798,9 @@ Targets
    * - static IR drop
      - 3% per rail, 1% tile and 2% top
      - sign-off
+   * - power on the workload at TT
+     - at most 7.30 mW a tile, 128.0 mW for the macro (release 1.2)
+     - sign-off
    * - scan chains
      - at most 250 flops, one clock each
      - own script
@@ -788,11 +814,13 @@ Targets
 RTL freeze
 ----------
 
-The RTL is frozen at commit d69260d. Its last change set FREEZE's reset
-value to 1 (design review, case T3), and the sign-off runs of both levels
-on that RTL called for no further change. The outline that the frozen RTL
-gives, 270.864 by 274.320 um (0.0743 mm2, aspect 1.013), is derived in the
-section Outline as built and is held by the limits of both levels as a goal
-on die area. A later change to the RTL needs a reason from a sign-off
-report, a review or a failing test, and is made as an ECO on the frozen
-database, with the RTL change as a patch that the build applies to a copy.
+The RTL was frozen at commit d69260d for release 1.0, and release 1.1
+changed it only as an ECO patch. For release 1.2 the freeze is lifted: the
+release 1.1 slave is folded into the RTL, so that the mainline builds
+release 1.1's function from its sources, and two changes lower power, each
+named with the figure that calls for it (document Power). Each tap's
+adaptation terms load only with their step (run t4, 7.81 to 7.20 mW a
+tile), and the tile chain inputs are held at 0 outside shift (the scan-in
+wires and repeaters across the array, about 0.45 mW of the top in run
+base-top-so-1). The outline of the section Outline as built is unchanged
+and is held by the limits of both levels as a goal on die area.

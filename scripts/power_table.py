@@ -387,12 +387,20 @@ class Units:
     def logic_unit(self, name):
         return self.forward(name) or self.backward(name) or self.port_unit(name)
 
+    def reached_ports(self, net, seen):
+        """Output ports that a net reaches, through the flow's buffers."""
+        for sink, pin in self.netlist.sinks.get(net, []):
+            if sink is None:
+                yield pin
+            elif self.classes.get(sink) in BUFFER_CLASSES and sink not in seen:
+                seen.add(sink)
+                for following in self.netlist.output_nets(sink):
+                    yield from self.reached_ports(following, seen)
+
     def port_unit(self, name):
         votes = Counter()
         for net in self.netlist.output_nets(name):
-            for sink, port in self.netlist.sinks.get(net, []):
-                if sink is not None:
-                    continue
+            for port in self.reached_ports(net, set()):
                 for other in self.netlist.outputs:
                     if other != port and bus(other) == bus(port):
                         unit = self.root_unit(self.netlist.port_net[other])
