@@ -8,4 +8,7 @@ XTC canceller
    interface
    integration
    design_review
+   power
+   power_tile
+   power_top
    eco
