@@ -470,10 +470,13 @@ cases worked without a fault.
        top's 45 ps), which t5 meets with about 15 ps on ``psum[26]``.
        Clocking the hop registers with the tiles would lower it by as much
        as they now arrive early.
-     - none yet. No tile run can show it. The top's sign-off setup at SS
-       and stage 7 of the per-stage slack table on the release 1.2 top
-       (top-1) will.
-     - open
+     - run a2 with 740 ps outside ``psum``: the tile met timing but drew
+       7.2458 mW against 7.0741 (tile-so-8), which over 16 tiles would
+       miss the macro's goal, so the budget stays at 600 ps. The top's
+       sign-off on the tile's routed views holds the hop at +31.9 ps at SS
+       (top-so-5, was +45.1 ps), and stage 7 of the per-stage slack table
+       shows it.
+     - open: held by the top's sign-off, not by the tile's constraints
    * - P2
      - medium
      - Clock arrivals after M2 and M4, and the tile views that the top
@@ -507,9 +510,13 @@ cases worked without a fault.
        array's skew a figure in the specification (Clock distribution)
        next to the 250 ps of insertion. Then check the rebuilt top with the
        clock array script and the per-stage hold at FF.
-     - runs t1, t3, t4 and t5 for the arrivals. The clock array and the
-       per-stage table on the release 1.2 top, not yet run.
-     - open
+     - runs t1, t3, t4 and t5 for the arrivals. On the release 1.2 top
+       (top-9) the clock array gives 550.2 ps of insertion and 78.9 ps of
+       skew at SS (343.0 and 57.0 ps at FF), flat hold +10.5 ps at FF and
+       sign-off hold +10.1 ps (top-so-5). The top took 2,060 hold buffers
+       against 1,356 (0.17 mW more). The tile's insertion was not brought
+       back to release 1.1's.
+     - passes; the tile's share of the skew has no figure of its own
    * - P3
      - none
      - Register fan-out after M2 and M3. ``step`` is a gate output that
@@ -524,9 +531,9 @@ cases worked without a fault.
        release (24 of 24), and in t1 remapping brought six ``double_high``
        registers to 24.
      - none needed
-     - ``scripts/check_fanout.py`` on the routed tile (t4, t5). On the
-       release 1.2 top, not yet run.
-     - passes on the tile
+     - ``scripts/check_fanout.py`` on the routed tile (t4, t5, tile-9: 24)
+       and the routed top (top-9: 20)
+     - passes
    * - P4
      - none
      - Static IR drop with the new cells. The 28 term gates (1.3 uW each on
@@ -542,9 +549,9 @@ cases worked without a fault.
        each tile draws about 13% less. The tile drew 0.18% of its 1% in the
        base.
      - none needed
-     - sign-off ``ir`` of both levels on the release 1.2 layouts; the top
-       not yet run
-     - passes on the base figures
+     - sign-off ``ir`` of both levels on the release 1.2 layouts: tile
+       0.161% (tile-so-8), top 1.256% (top-so-5)
+     - passes
    * - P5
      - none
      - The new gates in every mode and reset. In shift the term gates'
@@ -575,7 +582,8 @@ cases worked without a fault.
        a write or a FREEZE change on a step, because every write either
        holds the error signs off around it or lands on frozen tiles, and
        none raises ``scan_en``. The AND gates' shift path rests on the scan
-       shift of the routed top, not yet run.
+       shift of the routed top, which passes through all 108 chains of
+       top-9.
      - passes
    * - P6
      - low
@@ -598,8 +606,10 @@ cases worked without a fault.
      - State the column-3 hop's split between tile and top in the
        specification (Pipeline, Timing budgets), as P1 sets it.
      - ``test=latency`` (9 cycles), ``test=saturation``, ``make xcheck``,
-       and stage 7 of the per-stage slack table
-     - function passes, budget open
+       and stage 7 of the per-stage slack table; the specification now
+       gives the hop as one of the tightest stages (Pipeline, Timing
+       budgets)
+     - function passes, budget as P1
    * - P7
      - low
      - The specification does not describe the release 1.2 RTL. Its
@@ -609,5 +619,5 @@ cases worked without a fault.
        their registers have no reset. Its section Scan does not say that
        the tile chain inputs are held at 0 outside shift.
      - State both in the specification.
-     - the documents
-     - open
+     - the specification, sections Clock gating and Scan
+     - fixed

@@ -10,6 +10,14 @@ document gives the change inside the slave ``xtc_top_ahb``, how it is
 applied to the routed top of release 1.0, and how the result is checked.
 Nothing else in the top and nothing in the tile changes.
 
+From release 1.2 the slave of this document is part of the RTL, and the
+mainline builds and signs off the top from its sources. The patches, the
+ECO stage, its sign-off configuration and its scripts (``eco/``,
+``flow/xtc_top_eco.mk``, ``signoff/xtc_top_eco.toml``,
+``scripts/eco_patch.py``, ``scripts/eco_frozen.py``) stay at release 1.1's
+commit a78cf48, where they rebuild release 1.1. The sections below are the
+method for the next functional ECO on a routed top.
+
 Slave
 -----
 

@@ -13,11 +13,11 @@ edge, and is configured over AHB-Lite on its north edge.
 
 The ports, the cycle timing and the registers are specified in the document
 Interface, and the sizes, budgets and pin edges are derived in the document
-Specification. Release 1.1 is the layout of release 1.0 (run top-8) with
-the AHB-Lite slave changed by an ECO (run eco-1; document Registered
-AHB-Lite responses). The ECO moved no cell of release 1.0, so figures in
-this document are from run top-8 unless a run is named, and those that
-the change touches are given for run eco-1.
+Specification. Release 1.2 has the function of release 1.1 (registered
+AHB-Lite responses, document Registered AHB-Lite responses) and is built
+from its sources, with the power changes of the document Power. Figures in
+this document are from the routed top of run top-9 and the tile of run
+tile-9 unless a run is named.
 
 Placement and pins
 ------------------
@@ -177,19 +177,24 @@ and gives it as a share of the 0.7 V supply.
      - run
    * - ``xtc_tile``
      - 1%
-     - 0.179% (1.25 mV)
-     - tile-so-6
+     - 0.161% (1.13 mV)
+     - tile-so-8
    * - ``xtc_top``
      - 2%
-     - 1.38% (9.66 mV)
-     - top-so-4, on the layout of run top-8
+     - 1.256% (8.79 mV)
+     - top-so-5, on the layout of run top-9
    * - both levels
      - 3%
-     - 1.56%
+     - 1.42%
      -
 
-The macro draws 142.6 mW in the workload at the typical corner, 129.9 mW of
-it in the tiles (run top-so-4).
+On the bench's workload at the typical corner, in functional mode, each
+tile draws 7.07 mW (run tile-so-8) and the macro 125.93 mW, of which
+113.19 mW are in the 16 tiles and 12.75 mW in the top's own cells
+(run top-so-5). Release 1.1 drew 8.12 and 142.6 mW. A chip's power
+budget should take the macro's figure for a busy link; the workload holds
+the symbols valid in almost every cycle and adapts in about a third of
+them. The document Power gives the breakdown by class and unit.
 
 Clocks
 ------
@@ -231,13 +236,18 @@ the whole array gives:
      - skew
      - registers
    * - SS
-     - 518.6 ps
-     - 77.8 ps
+     - 550.2 ps
+     - 78.9 ps
      - 25,862
    * - FF
-     - 310.5 ps
-     - 35.5 ps
+     - 343.0 ps
+     - 57.0 ps
      - 25,862
+
+Release 1.2's tile clock arrives about 35 ps later at SS than release
+1.1's, because its leaves take up to 30 sinks from smaller buffers to save
+power, and the top follows it (release 1.1: 518.6 and 77.8 ps at SS, 310.5
+and 35.5 ps at FF).
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -262,46 +272,49 @@ the routed top and tile netlists with each tile copy's own parasitics.
    * - ``clk``
      - ``adc_*``, ``tx_*``
      - 114
-     - 427.7 / 434.3 / 438.7
-     - 263.4 / 267.2 / 270.4
+     - 469.5 / 479.9 / 485.9
+     - 288.4 / 293.1 / 298.3
    * - ``clk``
      - ``err_*``
      - 9
-     - 415.1 / 431.5 / 437.9
-     - 255.6 / 263.7 / 267.1
+     - 439.5 / 462.5 / 485.3
+     - 267.5 / 282.6 / 302.3
    * - ``clk``
      - ``out_*``
      - 97
-     - 409.6 / 426.5 / 434.4
-     - 254.5 / 264.7 / 270.3
+     - 445.9 / 457.5 / 474.3
+     - 275.3 / 285.5 / 299.3
    * - ``clk``
      - all ports
      - 220
-     - 409.6 / 430.7 / 438.7
-     - 254.5 / 266.0 / 270.4
+     - 439.5 / 469.3 / 485.9
+     - 267.5 / 289.3 / 302.3
    * - ``clk``
      - the top's own registers, all
      - 2,374
-     - mean 432.0
-     - mean 268.8
+     - mean 471.3
+     - mean 291.6
    * - ``hclk``
      - AHB-Lite inputs and ``hresetn``
-     - 84
-     - 97.8 / 104.9 / 110.4
-     - 52.5 / 57.9 / 63.2
+     - 86
+     - 110.2 / 113.2 / 115.2
+     - 62.2 / 63.8 / 65.6
    * - ``hclk``
      - AHB-Lite outputs
-     - 56
-     - 98.4 / 107.3 / 110.4
-     - 53.2 / 60.0 / 63.2
+     - 57
+     - 110.2 / 113.0 / 115.7
+     - 62.6 / 64.1 / 65.6
    * - ``hclk``
      - all ports
-     - 86
-     - 97.8 / 104.8 / 110.4
-     - 52.5 / 57.8 / 63.2
+     - 88
+     - 110.2 / 113.2 / 115.7
+     - 62.2 / 63.8 / 65.6
 
-The port registers of ``clk`` spread over 29.1 ps at SS and 15.9 ps at FF,
-and those of ``hclk`` over 12.6 ps and 10.7 ps. The figures come from
+The port registers of ``clk`` spread over 46.4 ps at SS and 34.8 ps at FF,
+and those of ``hclk`` over 5.5 ps and 3.4 ps, in run top-9. Release 1.2's
+port registers of ``clk`` sit about 38 ps later at SS than release 1.1's
+(mean 469.3 against 430.7 ps), and a chip's retiming flops must be
+balanced to the new figures. The figures come from
 ``make top-clock-check``, which finds the port registers by the fan-out
 cones of the input ports and the fan-in cones of the output ports, and
 fails when a group of ports reaches no register.
@@ -548,9 +561,8 @@ Hand-off views
    * - manifest
      - every file with its size and SHA-256
 
-The views of release 1.1 are written by ``make eco-handoff`` from the
-changed layout of run eco-1, and those of release 1.0 by ``make handoff``
-from the layout of run top-8.
+The views are written by ``make handoff`` from the routed layouts (runs
+top-9 and tile-9 for release 1.2).
 
 Accuracy of the timing views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -587,15 +599,17 @@ difference over 10 ps at any port.
      - clock to output
      - 1.1 ps
 
-The table gives the views of release 1.1 (run eco-1). Every port agrees
+The table gives the views of release 1.1 (run eco-1). The views of
+release 1.2 (top-9) agree within 1.3 ps at SS (``scan_out[107]`` against
+``hclk``), 0.7 ps at TT and 0.6 ps at FF. Every port of release 1.1 agreed
 within 1.1 ps at SS, 0.9 ps at TT and 0.6 ps at FF, and the worst figure
 of each group lies on the pessimistic side or agrees. The arcs on
 ``rst_n``, ``scan_en`` and ``test_mode`` were not compared, and the views
 leave out the clock-domain crossings' maximum delays.
 
-The views of release 1.1 hold no arc from an input port to ``hreadyout``,
-``hresp`` or ``hrdata`` except ``test_mode`` to ``hrdata[3]``, which
-``make eco-handoff`` checks at every corner. That arc stays because
+The views from release 1.1 on hold no arc from an input port to
+``hreadyout``, ``hresp`` or ``hrdata`` except ``test_mode`` to
+``hrdata[3]``, which ``make handoff`` checks at every corner. That arc stays because
 ``test_mode`` masks the fabric's copy of ``rst_n`` in CORE_NOT_READY, and
 it is static in use: tied low in functional operation and held high for
 the whole of a test, so a chip's timer may set it false or hold
@@ -605,9 +619,11 @@ combinational arcs from ``hresetn``, ``hwdata[12:8]`` and ``test_mode`` to
 at the AHB-Lite address-phase inputs.
 
 Flat timing of both routed netlists is the stricter analysis of the
-macro's inside. On the layout of run top-8 the sign-off command, which
-times the tiles by their views, gave +34.9 ps of setup at SS and +10.6 ps
-of hold at FF (run top-so-4), and flat timing gave +28.2 ps and +10.6 ps.
+macro's inside. On the layout of run top-9 the sign-off command, which
+times the tiles by their views, gave +23.7 ps of setup at SS and +10.1 ps
+of hold at FF (run top-so-5), and flat timing gave +3.7 ps and +10.5 ps,
+its setup figure on an ``err_sign`` port path (release 1.0, run top-8:
++34.9 and +10.6 ps, flat +28.2 and +10.6 ps).
 On paths between registers into and out of a tile, the views read at most
 0.8 ps more slack than flat timing. Flat timing counts the tiles' registers
 in the mean clock arrival from which the port budgets start, so it reads
@@ -617,11 +633,8 @@ flat timing.
 
 .. include:: stage_slack.rst
 
-The table above comes from ``make eco-doc-stage-slack`` on the changed
-layout of run eco-1 (release 1.1). Against release 1.0 (run top-8) only
-the row of the AHB-Lite ports moved: its worst setup path was ``hresetn``
-to ``hrdata[11]`` at 223.1 ps, and is now ``haddr[10]`` to
-``response_ready`` at 1,627.3 ps.
+The table above comes from ``make doc-stage-slack`` on the layout of run
+top-9 (release 1.2).
 
 Verification
 ------------
@@ -634,41 +647,40 @@ Verification
      - result
      - run
    * - sign-off command, tile
-     - SIGNOFF PASS, also under the release bars from a clean checkout of
-       release 1.0
-     - tile-so-6, signoff-2
+     - SIGNOFF PASS with the power goal (7.07 mW), also under the release
+       bars from a clean checkout of release 1.2
+     - tile-so-8, @R12_RUN@
    * - sign-off command, top
-     - SIGNOFF PASS, also under the release bars from a clean checkout of
-       release 1.0
-     - top-so-4, signoff-2
-   * - sign-off command, release 1.1 change
-     - SIGNOFF PASS, with the frozen table and the change's goals, also
-       under the release bars from a clean checkout of release 1.1
-     - eco-so-1, signoff-3
+     - SIGNOFF PASS with the power goal (125.93 mW), also under the
+       release bars from a clean checkout of release 1.2
+     - top-so-5, @R12_RUN@
    * - DRC of the top
      - no violation outside the classes that stock blocks also show, in
        the 157 of 784 windows that the sign-off command draws by default
-       and in the draws of three further seeds
-     - top-so-4, drc-seed-1 to drc-seed-3; the changed top in its
-       default draw, eco-so-1
+     - top-so-5; release 1.0 in three further draws, drc-seed-1 to
+       drc-seed-3
    * - LVS
      - passes, with the tiles traced only to their pins
-     - top-so-4
+     - top-so-5
    * - flat timing of both routed netlists
-     - +28.2 ps setup at SS, +27.1 ps hold at SS, +10.5 ps hold at FF
-       (release 1.0: +28.2, +27.4, +10.6)
-     - eco-1, top-8
+     - +3.7 ps setup at SS (an ``err_sign`` port path, whose reference is
+       stricter than sign-off's), +25.3 ps hold at SS, +10.5 ps hold at FF
+     - top-9
    * - clock array and port registers
-     - 518.6 ps insertion and 77.8 ps skew at SS, figures as in Clocks
-     - eco-1, top-8
+     - 550.2 ps insertion and 78.9 ps skew at SS, 343.0 ps and 57.0 ps at FF
+     - top-9
    * - scan shift simulation
-     - passes through all 108 chains (chain 107 of 92 flops in release
-       1.1)
-     - eco-1, top-8
+     - passes through all 108 chains, through the gates on the tile chain
+       inputs
+     - top-9
+   * - AHB-Lite port paths
+     - no path from an input port to ``hreadyout``, ``hresp`` or ``hrdata``
+       (19 in the release 1.0 top, where the check fails)
+     - top-9
    * - hand-off views
      - abstract, read-back of the SDC and port arcs within 10 ps; no arc
        from an input port to the AHB-Lite outputs but ``test_mode``'s
-     - eco-1, top-8
+     - top-9
 
 The kit has no antenna rules, so no antenna check was made. The views have
 not been read by a chip-level flow.

@@ -134,3 +134,50 @@ hold the tile's chain inputs at 0 in functional and capture modes, where
 the tiles do not read them. Hold repair runs on the new clock branches as
 on every other; the gated branches of M2 sit at the same level of the
 tree as the coefficient banks' gates.
+
+Results
+-------
+
+M1, M2 and M4 were taken into the tile and M1, M3 and M5 into the top
+(runs tile-9 and top-9, sign-off runs tile-so-8 and top-so-5). Both goals
+are met, and every other target of release 1.1 holds (README, section
+Targets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - level
+     - goal
+     - release 1.1 base
+     - release 1.2
+     - change
+   * - ``xtc_tile``
+     - 7.30 mW
+     - 8.1133 mW
+     - 7.0741 mW
+     - -12.8%
+   * - ``xtc_top``, 16 tiles included
+     - 128.0 mW
+     - 142.89 mW
+     - 125.93 mW
+     - -11.9%
+   * - the top's own cells
+     -
+     - 13.08 mW
+     - 12.75 mW
+     - -2.5%
+
+In the tile, the registers and the logic behind the adaptation terms gave
+most of it (scan flops 2.15 to 1.90 mW, other logic 2.74 to 2.21 mW), the
+clock tree 0.11 mW and timing repair 0.19 mW. At the top, timing repair
+(2.68 to 2.27 mW) and the clock tree (3.51 to 3.30 mW) fell, while hold
+buffers rose from 0.41 to 0.58 mW, because the later clock of the tile
+needs more hold padding at the top's registers (design review, case P2),
+and slew and capacitance buffers from 0.96 to 1.17 mW.
+
+Review case P1 proposed a 740 ps output budget on ``psum``, so that the
+tile could not spend the slack that column 3's hop needs. Run a2 showed it
+costs the tile 0.17 mW (7.2458 mW), so the budget stays at 600 ps and the
+top's sign-off on the tile's routed views holds the hop (+31.9 ps at SS).
+The attempts and their figures are in ``runs/power-1.2.rst``.

@@ -680,7 +680,7 @@ the analysis, the measures and their runs.
    * - ``xtc_top`` with 16 tiles
      - at most 128.0 mW
      - 142.6 mW
-     - @TOP_POWER_SPEC@ mW (top-so-5)
+     - 125.93 mW (top-so-5)
 
 Timing budgets
 --------------

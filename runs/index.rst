@@ -514,6 +514,126 @@ fill. The record named in the last column gives the paths and the fix.
      - 14,659, 16,977 and 16,998
      - 2,143.1, 2,387.1 and 2,389.3
      - release
+   * - base-tile-so-1
+     - ec58c34
+     - xtc_tile
+     - whole sign-off of release 1.1 built from the mainline, layout tile-8 (FAIL on the power goal, 8.1133 mW, and the record)
+     - +36.8
+     - 0
+     - +8.5 at FF
+     - -
+     - 0
+     - 14,659
+     - 2,143.1
+     - power-1.2
+   * - base-top-so-1
+     - ec58c34
+     - xtc_top
+     - whole sign-off of release 1.1 built from the mainline (FAIL on the power goal, 142.89 mW, the record and the level check)
+     - +45.1
+     - 0
+     - +31.5 / +8.9
+     - 0
+     - 0
+     - 17,006
+     - -
+     - power-1.2
+   * - t1
+     - d2bfcdd, working tree
+     - xtc_tile
+     - routed, power pricing (M1); 7.8144 mW
+     - +39.6
+     - 0
+     - +9.2 at FF
+     - -
+     - not run
+     - -
+     - -
+     - power-1.2
+   * - t2
+     - d2bfcdd, working tree
+     - xtc_tile
+     - routed, M1 without routability-driven placement; estimate 8.06 mW (dropped)
+     - +38.3
+     - 0
+     - +10.0 at FF
+     - -
+     - not run
+     - -
+     - -
+     - power-1.2
+   * - t3
+     - d2bfcdd, working tree
+     - xtc_tile
+     - routed, M1 and clusters of 30 (M4); estimate 7.87 mW
+     - +42.4
+     - 0
+     - +9.4 at FF
+     - -
+     - not run
+     - -
+     - -
+     - power-1.2
+   * - t4
+     - d2bfcdd, working tree
+     - xtc_tile
+     - routed, M1 and gated adaptation terms (M2); 7.1971 mW
+     - +33.9
+     - 0
+     - +6.5 at FF
+     - -
+     - not run
+     - -
+     - -
+     - power-1.2
+   * - t5
+     - d2bfcdd, working tree
+     - xtc_tile
+     - routed, M1, M2 and M4; estimate 6.91 mW
+     - +41.1
+     - 0
+     - +6.6 at FF
+     - -
+     - not run
+     - -
+     - -
+     - power-1.2
+   * - a2
+     - 2470834
+     - xtc_tile
+     - routed, as t5 with 740 ps outside psum; 7.2458 mW (dropped)
+     - +37.9
+     - 0
+     - +7.6 at FF
+     - -
+     - not run
+     - -
+     - -
+     - power-1.2
+   * - tile-so-8
+     - 9ffe822
+     - xtc_tile
+     - whole sign-off of tile-9, recorded (PASS); 7.0741 mW
+     - +41.1
+     - 0
+     - +6.6 at FF
+     - -
+     - 0
+     - 14,721
+     - -
+     - power-1.2
+   * - top-so-5
+     - 9ffe822
+     - xtc_top
+     - whole sign-off of top-9, recorded (PASS); 125.93 mW
+     - +23.7
+     - 0
+     - +10.1 at FF
+     - 0
+     - 0
+     - 18,816
+     - 2,522.0
+     - power-1.2
 
 Runs marked draft used the top's RTL while it was being written, before it
 was first committed.

@@ -5,7 +5,7 @@ Release 1.1
 -----------
 
 Run signoff-3 made ``make signoff SIGNOFF_FLAGS=--release`` on a clean
-checkout of commit a78cf48 (tag ``v1.1``) beside the specification's lock,
+checkout of commit a78cf48 beside the specification's lock,
 with an empty build folder and an empty home folder, in 1 hour 13 minutes
 37 seconds (exit 0). It rebuilt the tile and the release 1.0 top from their
 sources and signed both off as before, with the own checks, the full bench
@@ -47,7 +47,7 @@ Release 1.0
 -----------
 
 Run signoff-2 made ``make signoff SIGNOFF_FLAGS=--release`` on a clean
-checkout of commit 1485f1d (tag ``v1.0``) beside the specification's lock,
+checkout of commit 1485f1d beside the specification's lock,
 with an empty build folder and an empty home folder. It rebuilt both levels
 from their sources to GDS, ran the sign-off command under its release bars
 on the tile, then the own checks and the hand-off views, then the sign-off
