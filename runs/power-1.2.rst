@@ -224,11 +224,23 @@ array clock 550.2 ps of insertion and 78.9 ps of skew at SS (343.0 and
 0%; scan shift through all 108 chains; no path from an AHB-Lite input
 port to ``hreadyout``, ``hresp`` or ``hrdata``.
 
+At placement
+------------
+
+The router's estimate at placement (``make power-estimate-tile
+POWER_STAGE=place``, ideal clocks and estimated wires) reads higher than
+routed, and ranks the measures only in part. Afterwards, on the placed
+databases of the attempts with the current port activity: t1 9.46 mW, t2
+9.41 mW, t4 and t5 8.51 mW (the mainline tile-9 also 8.51 mW, its top
+15.0 mW for the top's own cells). M2 shows there as it does routed
+(-0.95 mW), but t2 looked slightly better placed and was 0.27 mW worse
+routed, so each attempt was judged routed, with the estimate and then the
+sign-off command's power check.
+
 What was not run
 ----------------
 
-The router's estimate was not run at placement for these attempts; each
-was judged routed, with the estimate and then the sign-off command's power
-check. No second top was built: the first met its goal with 2.07 mW to
+The placement estimates above were taken after the attempts, not used to
+choose them. No second top was built: the first met its goal with 2.07 mW to
 spare. The top's estimate was not calibrated against the sign-off command
 with tile outputs driven.
