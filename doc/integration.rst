@@ -649,11 +649,11 @@ Verification
    * - sign-off command, tile
      - SIGNOFF PASS with the power goal (7.07 mW), also under the release
        bars from a clean checkout of release 1.2
-     - tile-so-8, @R12_RUN@
+     - tile-so-8, signoff-4
    * - sign-off command, top
      - SIGNOFF PASS with the power goal (125.93 mW), also under the
        release bars from a clean checkout of release 1.2
-     - top-so-5, @R12_RUN@
+     - top-so-5, signoff-4
    * - DRC of the top
      - no violation outside the classes that stock blocks also show, in
        the 157 of 784 windows that the sign-off command draws by default

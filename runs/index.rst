@@ -634,6 +634,18 @@ fill. The record named in the last column gives the paths and the fix.
      - 18,816
      - 2,522.0
      - power-1.2
+   * - signoff-4
+     - ecd5024
+     - both
+     - make signoff --release, clean checkout, release 1.2 (PASS); 7.0741 and 125.93 mW
+     - +41.1 and +23.7
+     - 0
+     - +6.6 and +10.1 at FF
+     - 0
+     - 0
+     - 14,721 and 18,816
+     - -
+     - release
 
 Runs marked draft used the top's RTL while it was being written, before it
 was first committed.

@@ -1,6 +1,40 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Run signoff-4 made ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of commit ecd5024 beside the specification's lock, with an empty
+build folder and an empty home folder, in 46 minutes 50 seconds (exit 0).
+It wrote the workload's port activity, built the tile and the top from
+their sources with the router pricing power on it, signed both off under
+the release bars with their power goals, ran the own checks on the routed
+top, the full bench regression and its fault, and built the hand-off
+views and the power tables::
+
+  PASS  power        3 of 3 items passed, 551 s
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  record       42 of 42 items passed, 0 s
+  SIGNOFF PASS xtc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SCAN SHIFT PASS: 108 chains
+  insertion 550.2 ps (limit 600.0), skew 78.9 ps (limit 100.0)
+  setup WNS 3.7 ps, TNS 0.0 ps
+  hold  WNS 10.5 ps, TNS 0.0 ps
+  PASS  power        4 of 4 items passed, 272 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  record       44 of 44 items passed, 0 s
+  SIGNOFF PASS xtc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  largest difference: +1.3 ps at scan_out[107] fall output_max against hclk
+  build/handoff/xtc_top_slow.lib: 40 arcs to hreadyout hresp hrdata*, all from hclk or allowed
+
+The record checks reproduce tile-so-8 and top-so-5 (7.0741 mW a tile,
+125.93 mW for the macro, setup +41.1 and +23.7 ps at SS, hold +6.6 and
++10.1 ps at FF, IR 0.161% and 1.256%), so the rebuild from the sources
+gave the same layouts. The AHB-Lite path check found no path from an
+input port to ``hreadyout``, ``hresp`` or ``hrdata``. Commits after
+ecd5024 change documents, records and the bench's README only.
+
 Release 1.1
 -----------
 
