@@ -516,7 +516,9 @@ cases worked without a fault.
        sign-off hold +10.1 ps (top-so-5). The top took 2,060 hold buffers
        against 1,356 (0.17 mW more). The tile's insertion was not brought
        back to release 1.1's.
-     - passes; the tile's share of the skew has no figure of its own
+     - passes; the specification's share for the tile (250 ps of
+       insertion and 60 ps of skew from its pin, section Clock
+       distribution) holds with the latest register at 225.5 ps
    * - P3
      - none
      - Register fan-out after M2 and M3. ``step`` is a gate output that

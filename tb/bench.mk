@@ -56,8 +56,12 @@ BENCH_FULL_BUILD := build/bench_full
 BENCH_FULL_LOGS = $(BENCH_FULL_BUILD)/runs
 BENCH_FULL_ARGS := +full=1
 BENCH_FULL_SEED := +verilator+seed+1
+# The port-activity writer is built in as well, so that the full
+# regression's bench also writes the router's VCD files; it writes
+# nothing without its plusargs.
 BENCH_FULL_SOURCES = $(shell cd $(BENCH_ROOT) 2>/dev/null && \
-  python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+  python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \
+  tests/power/xtc_power_vcd.sv
 BENCH_FULL_RUNS = $(shell cd $(BENCH_ROOT) 2>/dev/null && \
   python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 
@@ -106,14 +110,11 @@ POWER_VCD_BUILD := build/power_vcd
 POWER_VCD_TILE := $(POWER_VCD_BUILD)/xtc_tile_ports.vcd
 POWER_VCD_TOP := $(POWER_VCD_BUILD)/xtc_top_ports.vcd
 POWER_VCD_PATH := $(shell python3 -c 'import json; print("xtc_tb." + json.load(open("designs/xtc_tile.json"))["bench"]["instance"])')
+POWER_VCD_BENCH := $(BENCH_FULL_BUILD)/verilator/xtc_tb
 POWER_VCD_RUN = $< +verilator+seed+1 +test=workload +period_ns=$(BENCH_PERIOD_NS)
 
-$(POWER_VCD_BUILD)/verilator/xtc_tb: $(BENCH_DESIGN) $(BENCH_FILES) tests/power/xtc_power_vcd.sv
+$(POWER_VCD_TILE) $(POWER_VCD_TOP) &: $(POWER_VCD_BENCH)
 	mkdir -p $(POWER_VCD_BUILD)
-	$(BENCH_VERILATE) --Mdir $(POWER_VCD_BUILD)/verilator \
-	  $(BENCH_CELLS) $(BENCH_DESIGN) $(BENCH_FILES) tests/power/xtc_power_vcd.sv > $(POWER_VCD_BUILD)/verilator.log 2>&1
-
-$(POWER_VCD_TILE) $(POWER_VCD_TOP) &: $(POWER_VCD_BUILD)/verilator/xtc_tb
 	$(POWER_VCD_RUN) > $(POWER_VCD_BUILD)/window.log 2>&1
 	$(call bench_verdict,$(POWER_VCD_BUILD)/window.log)
 	from=$$(awk '/^FIGURE workload_start_ns/ { print $$3 }' $(POWER_VCD_BUILD)/window.log); \
