@@ -634,6 +634,30 @@ fill. The record named in the last column gives the paths and the fix.
      - 18,816
      - 2,522.0
      - power-1.2
+   * - drc12-seed-1
+     - 9ffe822
+     - xtc_top
+     - DRC, seed 1, layout top-9 (PASS)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - top-drc
+   * - drc12-seed-2
+     - 9ffe822
+     - xtc_top
+     - DRC, seed 2, layout top-9 (PASS)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - top-drc
    * - signoff-4
      - ecd5024
      - both

@@ -55,3 +55,46 @@ count comes from ``scripts/drc_windows.py``, which places each window's
 clipped GDS on the 28 by 28 grid by the shapes that the cut kept, and fails
 on a folder without windows or on two windows at one place (both seen on
 scratch folders). The other 484 windows were not checked.
+
+Release 1.2
+-----------
+
+The routed top of release 1.2 (run top-9) was checked in the default draw
+of its sign-off run top-so-5 and in two further draws, each with no
+violation outside the classes that stock blocks also show.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - seed
+     - windows
+     - new windows
+     - violations
+     - markers not judged
+     - time
+   * - top-so-5
+     - default
+     - 157
+     - 157
+     - 0
+     - 130,531
+     - inside the whole run
+   * - drc12-seed-1
+     - 1
+     - 157
+     - 66
+     - 0
+     - 136,485
+     - 2,337 s at 4 threads
+   * - drc12-seed-2
+     - 2
+     - 157
+     - 37
+     - 0
+     - 137,387
+     - 2,073 s at 4 threads
+
+The three draws covered 260 distinct windows of the 784 (33%), counted by
+``scripts/drc_windows.py``. The other 524 windows of release 1.2 were not
+checked.
