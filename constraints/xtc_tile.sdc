@@ -7,10 +7,21 @@ if {![info exists sdc_mode]} {
 }
 
 # core clock
+# The functional period in ps is a variable of the mode: 1000 for the
+# specification's 1.0 GHz and 909 for the 1.1 GHz speed grade (specification,
+# section Speed grades). The sign-off configuration sets CLK_PERIOD_PS for
+# each mode, and the flow and the own checks pass it in the environment.
+if {[info exists ::CLK_PERIOD_PS]} {
+  set clk_func_period $::CLK_PERIOD_PS
+} elseif {[info exists ::env(CLK_PERIOD_PS)]} {
+  set clk_func_period $::env(CLK_PERIOD_PS)
+} else {
+  set clk_func_period 1000
+}
 if {$sdc_mode eq "shift"} {
   set clk_period 4000
 } else {
-  set clk_period 1000
+  set clk_period $clk_func_period
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 
@@ -60,3 +71,8 @@ set_input_delay {*}$outside -max 600 $tile_inputs
 set_input_delay {*}$outside -min 0 $tile_inputs
 set_output_delay {*}$outside -max 600 $tile_outputs
 set_output_delay {*}$outside -min 0 $tile_outputs
+
+# psum goes to the top's hop registers. Column 3's hop also subtracts it from
+# the scaled ADC sample, which takes up to 650 ps outside the tile in the
+# routed top.
+set_output_delay {*}$outside -max 650 [get_ports psum*]

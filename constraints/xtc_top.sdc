@@ -8,10 +8,21 @@ if {![info exists sdc_mode]} {
 }
 
 # core clock
+# The functional period in ps is a variable of the mode: 1000 for the
+# specification's 1.0 GHz and 909 for the 1.1 GHz speed grade (specification,
+# section Speed grades). The sign-off configuration sets CLK_PERIOD_PS for
+# each mode, and the flow and the own checks pass it in the environment.
+if {[info exists ::CLK_PERIOD_PS]} {
+  set clk_func_period $::CLK_PERIOD_PS
+} elseif {[info exists ::env(CLK_PERIOD_PS)]} {
+  set clk_func_period $::env(CLK_PERIOD_PS)
+} else {
+  set clk_func_period 1000
+}
 if {$sdc_mode eq "shift"} {
   set clk_period 4000
 } else {
-  set clk_period 1000
+  set clk_period $clk_func_period
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
@@ -44,8 +55,15 @@ if {$sdc_mode ne "view"} {
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival clk]
-set fabric_outside [at_mean_arrival hclk]
+if {[info commands port_reference] ne ""} {
+  # flat timing reads the tiles' registers as leaf cells, and its own
+  # reference leaves them out of the mean, as the tiles' views do here
+  set core_outside [port_reference clk]
+  set fabric_outside [port_reference hclk]
+} else {
+  set core_outside [at_mean_arrival clk]
+  set fabric_outside [at_mean_arrival hclk]
+}
 
 # sample and symbol interface
 set west_inputs [get_ports {adc_* tx_*}]
@@ -92,7 +110,7 @@ set_output_delay {*}$fabric_outside -min 0 $fabric_scan_out
 # rst_n is asynchronous and reaches only the first stages of its clk and hclk
 # synchronizers. The bound keeps its skew to those stages within a core cycle,
 # and hold is not checked because the synchronizers resolve any edge.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_func_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # clock domain crossings
@@ -100,8 +118,8 @@ set_false_path -hold -from [get_ports rst_n]
 # acknowledge through synchronizers and the holding and read data registers
 # held constant while they are read. The bound of one core period keeps every
 # bit of such a word within one synchronizer cycle of the others.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $clk_func_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $clk_func_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # hold across the crossings means nothing, because the clocks have no phase relation
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

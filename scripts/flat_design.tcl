@@ -16,6 +16,30 @@ read_verilog $::env(TILE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design xtc_top
 
+# Port budgets count from the mean clock arrival at the top's own registers
+# (specification, section Timing budgets). The tiles' registers are leaf
+# cells here, so the reference register is found without them.
+proc port_reference {clock} {
+  set_propagated_clock [all_clocks]
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match *u_tile/* $name] || [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    lappend arrivals [list [expr {($early + $late) / 2}] $name $pin]
+  }
+  if {![llength $arrivals]} {
+    error "port_reference: no register of $clock outside the tiles"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 0}]] / [llength $arrivals]}]
+  set best [lindex [lsort -real -index 0 [lmap entry $arrivals {list [expr {abs([lindex $entry 0] - $mean)}] {*}[lrange $entry 1 2]}]] 0]
+  puts [format "port reference of %s: %s, mean of %d registers %.1f ps" $clock [lindex $best 1] [llength $arrivals] $mean]
+  return [list -clock $clock -reference_pin [lindex $best 2]]
+}
+
 set ::clock_tree_built 1
 set sdc_mode $::env(MODE)
 source constraints/xtc_top.sdc

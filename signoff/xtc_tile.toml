@@ -1,34 +1,11 @@
-include = "signoff/xtc_tile.limits.toml"
-design = "designs/xtc_tile.json"
+include = ["signoff/xtc_tile.limits.toml", "signoff/parts/xtc_tile.toml"]
 
 [[mode]]
 name = "func"
 sdc = ["constraints/xtc_tile_func.sdc"]
+vars = { CLK_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/xtc_tile_shift.sdc"]
-
-# Each port has 600 ps outside the tile, as the specification's timing
-# budgets give the hardened tile.
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.6]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-# the layout's build folder; an experiment names its own with -D layout=...
-[vars]
-layout = "build/xtc_tile"
-
-[files]
-synth = "$layout/synth/synth.v"
-def = "$layout/final.def"
-gds = "$layout/final.gds"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the flops become scan flops after the floorplan and are stitched into six chains after global placement"
+vars = { CLK_PERIOD_PS = "1000" }
