@@ -2,6 +2,10 @@ CHECK_TILE_NETLIST := build/xtc_tile/orfs/results/asap7/xtc_tile/base/6_final.v
 CHECK_TOP_NETLIST := build/xtc_top/orfs/results/asap7/xtc_top/base/6_final.v
 CHECK_TILE_LEF := build/xtc_tile/views/xtc_tile.lef
 
+# core clock periods of the 1.0 and 1.1 GHz grades, for the checks that
+# depend on the period
+CHECK_PERIODS_PS := 1000 909
+
 .PHONY: check-fanout check-fanout-tile check-fanout-top check-vt check-vt-tile check-vt-top
 .PHONY: scan-shift-tile scan-shift-top own-checks-tile
 

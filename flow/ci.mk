@@ -16,15 +16,18 @@ function-tile:
 CI_TARGETS := function-top tile-views top-early bench-full-fault bench-full \
 	function-tile model-test $(CI_TARGETS) top-check-floorplan top-check-sources
 
-# every level from its sources to GDS, then the sign-off command and the
-# project's own checks; the tile first, because the top's level check and
-# power read the tile's report
+# every level from its sources to GDS, then the sign-off command at both
+# grades and the project's own checks; the tile first, because the top's
+# level check and power read the tile's report
 SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS_1100 ?= $(SIGNOFF_FLAGS)
 
 .PHONY: signoff
 signoff: tile-views top-final
 	signoff run signoff/xtc_tile.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/xtc_tile_1100.toml $(SIGNOFF_FLAGS_1100)
 	$(MAKE) --no-print-directory check-fanout check-vt scan-shift-tile scan-shift-top top-clock-check top-flat-timing \
 	  top-stage-slack top-hier-flat top-check-floorplan top-check-sources top-ahb-paths bench-full bench-full-fault
 	signoff run signoff/xtc_top.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/xtc_top_1100.toml $(SIGNOFF_FLAGS_1100)
 	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT= power-tables

@@ -2,7 +2,6 @@ HANDOFF := build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_MODES := func shift
 HANDOFF_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 # The routed levels come from their flows, unless the command line empties
@@ -11,7 +10,8 @@ HANDOFF_LAYOUT ?= top-final tile-views
 
 HANDOFF_VIEWS := xtc_top.gds xtc_top.lef xtc_top.v xtc_tile.v \
 	$(foreach corner,$(HANDOFF_CORNERS),xtc_top_$(corner).lib xtc_top_$(corner).spef xtc_tile_$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),xtc_top_$(mode).sdc xtc_tile_$(mode).sdc)
+	$(foreach level,xtc_top xtc_tile,$(level)_func.sdc $(level)_shift.sdc $(level)_func_1100.sdc) \
+	xtc_top_shift_1100.sdc
 
 HANDOFF_ROUTER = $(ROUTER) -threads $(HANDOFF_THREADS) -exit -no_init
 HANDOFF_TOP = ASAP7_USE_VT="$(TOP_FLAVOURS)" TILE_VIEWS=$(TILE_VIEWS) \
@@ -19,24 +19,27 @@ HANDOFF_TOP = ASAP7_USE_VT="$(TOP_FLAVOURS)" TILE_VIEWS=$(TILE_VIEWS) \
 HANDOFF_TILE = ASAP7_USE_VT="$(TILE_FLAVOURS)" \
 	DB=$(TILE_RESULTS)/6_final.odb SPEF=$(TILE_RESULTS)/6_final.spef
 
-# The constraints of each mode are written out resolved, then read back at
-# every corner in a session of their own, where read_sdc must print nothing
-# and the constraints written again must be the same.
+# The constraints of a mode are written out resolved at the given core clock
+# period, then read back at every corner in a session of their own, where
+# read_sdc must print nothing and the constraints written again must be the
+# same. The arguments are the level, its session settings, the mode, the
+# period in ps, the clock's period in the written file and the file's name.
 define handoff_sdc
-	for mode in $(HANDOFF_MODES); do \
-	  sdc=$(HANDOFF)/$(1)_$$mode.sdc; \
-	  CORNERS="$(HANDOFF_CORNERS)" $(2) SDC=constraints/$(1)_$$mode.sdc OUT=$$sdc \
-	    $(HANDOFF_ROUTER) flow/xtc_top/write_sdc.tcl > $(HANDOFF_WORK)/$(1)_$$mode.log 2>&1 || exit 1; \
-	  ! grep -v '^#' $$sdc | grep -nw source || exit 1; \
-	  for corner in $(HANDOFF_CORNERS); do \
-	    back=$(HANDOFF_WORK)/$(1)_$${mode}_$$corner; \
-	    CORNERS=$$corner $(2) SDC=$$sdc OUT=$$back.sdc \
-	      $(HANDOFF_ROUTER) flow/xtc_top/read_sdc.tcl > $$back.log 2>&1 || exit 1; \
-	    ! sed -n '/^read_sdc begins/,/^read_sdc ends/p' $$back.log | grep -E 'WARNING|ERROR|Error' || exit 1; \
-	    sed -e '/^#/d' -e 's/ -library [^ ]*//' $$sdc > $$back.written; \
-	    sed -e '/^#/d' -e 's/ -library [^ ]*//' $$back.sdc > $$back.read; \
-	    cmp $$back.written $$back.read || exit 1; \
-	  done; \
+	sdc=$(HANDOFF)/$(6).sdc; \
+	CLK_PERIOD_PS=$(4) CORNERS="$(HANDOFF_CORNERS)" $(2) SDC=constraints/$(1)_$(3).sdc OUT=$$sdc \
+	  $(HANDOFF_ROUTER) flow/xtc_top/write_sdc.tcl > $(HANDOFF_WORK)/$(6).log 2>&1 || exit 1; \
+	! grep -v '^#' $$sdc | grep -nw source || exit 1; \
+	awk '/^create_clock/ && / -name clk / { for (i = 1; i < NF; i++) if ($$i == "-period") period = $$(i + 1) } \
+	  END { exit !(period != "" && period + 0 == $(5)) }' $$sdc \
+	  || { echo "$$sdc: clk is not at $(5) ps"; exit 1; }; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  back=$(HANDOFF_WORK)/$(6)_$$corner; \
+	  CORNERS=$$corner $(2) SDC=$$sdc OUT=$$back.sdc \
+	    $(HANDOFF_ROUTER) flow/xtc_top/read_sdc.tcl > $$back.log 2>&1 || exit 1; \
+	  ! sed -n '/^read_sdc begins/,/^read_sdc ends/p' $$back.log | grep -E 'WARNING|ERROR|Error' || exit 1; \
+	  sed -e '/^#/d' -e 's/ -library [^ ]*//' $$sdc > $$back.written; \
+	  sed -e '/^#/d' -e 's/ -library [^ ]*//' $$back.sdc > $$back.read; \
+	  cmp $$back.written $$back.read || exit 1; \
 	done
 endef
 
@@ -61,9 +64,17 @@ handoff: $(HANDOFF_LAYOUT)
 	  cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/xtc_tile_$$corner.spef || exit 1; \
 	done
 
-# constraints by mode
-	$(call handoff_sdc,xtc_top,$(HANDOFF_TOP))
-	$(call handoff_sdc,xtc_tile,$(HANDOFF_TILE))
+# constraints by mode and grade
+# Shift mode runs both clocks at 4.0 ns at either grade. The top's bounds on
+# the crossings and on rst_n follow the functional period, so the top has a
+# shift file for each grade, and the tile one for both.
+	$(call handoff_sdc,xtc_top,$(HANDOFF_TOP),func,1000,1000,xtc_top_func)
+	$(call handoff_sdc,xtc_top,$(HANDOFF_TOP),shift,1000,4000,xtc_top_shift)
+	$(call handoff_sdc,xtc_top,$(HANDOFF_TOP),func,909,909,xtc_top_func_1100)
+	$(call handoff_sdc,xtc_top,$(HANDOFF_TOP),shift,909,4000,xtc_top_shift_1100)
+	$(call handoff_sdc,xtc_tile,$(HANDOFF_TILE),func,1000,1000,xtc_tile_func)
+	$(call handoff_sdc,xtc_tile,$(HANDOFF_TILE),shift,1000,4000,xtc_tile_shift)
+	$(call handoff_sdc,xtc_tile,$(HANDOFF_TILE),func,909,909,xtc_tile_func_1100)
 
 # abstract, checked against the routed top's pins, supply straps and ports
 	$(HANDOFF_TOP) LEF=$(HANDOFF)/xtc_top.lef $(HANDOFF_ROUTER) flow/xtc_top/abstract.tcl \
