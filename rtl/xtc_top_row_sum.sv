@@ -10,8 +10,8 @@ module xtc_top_row_sum (
 );
 
   logic                reset;
-  logic [20:0]         hop [3][2];
-  logic [23:0]         hop_east [2];
+  logic [20:0]         hop [4][2];
+  logic [19:0]         hop_sample;
   logic                hop_valid;
   logic                residual_clock;
   logic                residual_valid;
@@ -32,10 +32,11 @@ module xtc_top_row_sum (
   );
 
   // partial-sum hop, stage 7
-  // column 3 lies next to the east strip, so its short hop also subtracts
-  // its sum from 64 x adc and stage 8 adds four operands instead of five
+  // every column's sum and the ADC sample are registered as they are, and
+  // column 3's subtraction from 64 x adc is part of the sum in stage 8
   for (genvar a = 0; a < 4; a++) begin : g_hop
-    logic hop_clock;
+    logic        hop_clock;
+    logic [41:0] data;
 
     xtc_clock_gate u_clock_gate (
       .clk       (clk),
@@ -44,26 +45,21 @@ module xtc_top_row_sum (
       .gated_clk (hop_clock)
     );
 
-    if (a < 3) begin : g_copy
-      logic [41:0] data;
+    always_ff @(posedge hop_clock) begin
+      data <= psum[a];
+    end
+
+    assign hop[a][0] = data[20:0];
+    assign hop[a][1] = data[41:21];
+
+    if (a == 3) begin : g_sample
+      logic [19:0] sample;
 
       always_ff @(posedge hop_clock) begin
-        data <= psum[a];
+        sample <= aligned_data;
       end
 
-      assign hop[a][0] = data[20:0];
-      assign hop[a][1] = data[41:21];
-    end else begin : g_subtract
-      logic [23:0] data [2];
-
-      always_ff @(posedge hop_clock) begin
-        for (int f = 0; f < 2; f++) begin
-          data[f] <= 24'(signed'({aligned_data[10*f +: 10], 6'b0}))
-                   - 24'(signed'(psum[a][21*f +: 21]));
-        end
-      end
-
-      assign hop_east = data;
+      assign hop_sample = sample;
     end
   end
 
@@ -75,10 +71,11 @@ module xtc_top_row_sum (
     end
   end
 
-  // four-way sum, stage 8
+  // 64 x adc less the four sums, stage 8
   always_comb begin
     for (int f = 0; f < 2; f++) begin
-      residual_next[f] = signed'(hop_east[f])
+      residual_next[f] = 24'(signed'({hop_sample[10*f +: 10], 6'b0}))
+                       - 24'(signed'(hop[3][f]))
                        - 24'(signed'(hop[0][f]))
                        - 24'(signed'(hop[1][f]))
                        - 24'(signed'(hop[2][f]));
