@@ -36,19 +36,24 @@ proc port_reference {clock} {
   }
   set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 0}]] / [llength $arrivals]}]
   set best [lindex [lsort -real -index 0 [lmap entry $arrivals {list [expr {abs([lindex $entry 0] - $mean)}] {*}[lrange $entry 1 2]}]] 0]
-  puts [format "port reference of %s: %s, mean of %d registers %.1f ps" $clock [lindex $best 1] [llength $arrivals] $mean]
+  puts [format "port reference of %s: %s, %.1f ps from the mean of %d registers, %.1f ps" \
+    $clock [lindex $best 1] [lindex $best 0] [llength $arrivals] $mean]
+  if {[lindex $best 0] > 5.0} {
+    error "port_reference: no register of $clock within 5 ps of the mean"
+  }
   return [list -clock $clock -reference_pin [lindex $best 2]]
+}
+
+# parasitics of the top, then of each tile copy, ahead of the constraints,
+# whose port reference is picked by clock arrival on the wires
+read_spef $::env(TOP_SPEF)
+set tiles [get_cells -filter "ref_name == xtc_tile" *]
+foreach tile $tiles {
+  read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
 }
 
 set ::clock_tree_built 1
 set sdc_mode $::env(MODE)
 source constraints/xtc_top.sdc
 set_propagated_clock [all_clocks]
-
-# parasitics of the top, then of each tile copy
-read_spef $::env(TOP_SPEF)
-set tiles [get_cells -filter "ref_name == xtc_tile" *]
-foreach tile $tiles {
-  read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
-}
 puts "flat design: [llength $tiles] tiles, corner $::env(CORNER), mode $::env(MODE)"
