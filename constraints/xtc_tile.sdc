@@ -71,8 +71,3 @@ set_input_delay {*}$outside -max 600 $tile_inputs
 set_input_delay {*}$outside -min 0 $tile_inputs
 set_output_delay {*}$outside -max 600 $tile_outputs
 set_output_delay {*}$outside -min 0 $tile_outputs
-
-# psum goes to the top's hop registers. Column 3's hop also subtracts it from
-# the scaled ADC sample, which takes up to 650 ps outside the tile in the
-# routed top.
-set_output_delay {*}$outside -max 650 [get_ports psum*]

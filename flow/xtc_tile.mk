@@ -3,10 +3,14 @@ TILE_THREADS := 8
 TILE_CONFIG := flow/xtc_tile/config.mk
 TILE_RESULTS := $(TILE_BUILD)/orfs/results/asap7/xtc_tile/base
 TILE_RTL := $(sort $(filter-out rtl/xtc_top%,$(wildcard rtl/*.sv)))
-TILE_FLAVOURS := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(TILE_CONFIG))
+TILE_FLAVOURS := $(shell sed -n 's/^export FINAL_VT *= *//p' $(TILE_CONFIG))
+TILE_SYNTH_FLAVOURS := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(TILE_CONFIG))
 
 # The platform sets its own list of barred cells, so ours goes on the command line.
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+# The grade ECO may swap cells to SLVT, but not registers and clock gates,
+# which switch their clock pins in every cycle.
+TILE_ECO_DONT_USE := $(TILE_DONT_USE) DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
 
 TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(TILE_CONFIG)) \
@@ -30,8 +34,8 @@ endef
 # it is redone when their content changes and never for a new date alone.
 tile_hash = $(shell { echo '$(1)'; cat $(2); } | sha256sum | cut -c1-16)
 
-TILE_SYNTH := $(TILE_BUILD)/stamps/synth.$(call tile_hash,$(TILE_FLAVOURS),$(TILE_RTL) constraints/xtc_tile.sdc $(SYNTH_SCRIPT))
-TILE_FLOORPLAN := $(TILE_BUILD)/stamps/floorplan.$(call tile_hash,$(TILE_SYNTH),$(TILE_CONFIG) scripts/floorplan.py flow/xtc_tile/pdn.tcl flow/xtc_tile/straps.tcl flow/common/scan_swap.tcl)
+TILE_SYNTH := $(TILE_BUILD)/stamps/synth.$(call tile_hash,$(TILE_SYNTH_FLAVOURS) $(FLOW_PERIOD_PS),$(TILE_RTL) constraints/xtc_tile.sdc $(SYNTH_SCRIPT))
+TILE_FLOORPLAN := $(TILE_BUILD)/stamps/floorplan.$(call tile_hash,$(TILE_SYNTH) $(TILE_DONT_USE),$(TILE_CONFIG) scripts/floorplan.py flow/xtc_tile/pdn.tcl flow/xtc_tile/straps.tcl flow/common/scan_swap.tcl)
 # The workload's port activity follows from the sources that make it, so
 # those are hashed; the file itself is made before placement.
 TILE_POWER_VCD ?= $(POWER_VCD_TILE)
@@ -39,24 +43,26 @@ TILE_POWER_KEY := $(if $(TILE_POWER_VCD),$(BENCH_DESIGN) $(BENCH_FILES) tests/po
 TILE_PLACE := $(TILE_BUILD)/stamps/place.$(call tile_hash,$(TILE_FLOORPLAN) $(TILE_POWER_VCD),flow/common/scan_stitch.tcl flow/xtc_tile/write_def.tcl $(TILE_POWER_KEY))
 TILE_CTS := $(TILE_BUILD)/stamps/cts.$(call tile_hash,$(TILE_PLACE),flow/xtc_tile/post_cts.tcl)
 TILE_ROUTE := $(TILE_BUILD)/stamps/route.$(call tile_hash,$(TILE_CTS),$(TILE_CONFIG))
-TILE_FINAL := $(TILE_BUILD)/stamps/final.$(call tile_hash,$(TILE_ROUTE),$(TILE_CONFIG))
+TILE_ECO := $(TILE_BUILD)/stamps/eco.$(call tile_hash,$(TILE_ROUTE) $(GRADE_PERIOD_PS) $(TILE_ECO_DONT_USE),flow/common/grade_eco.tcl flow/common/clock_cells.tcl flow/xtc_top/libraries.tcl constraints/xtc_tile.sdc)
+TILE_FINAL := $(TILE_BUILD)/stamps/final.$(call tile_hash,$(TILE_ECO),$(TILE_CONFIG))
 TILE_PLACE_REPORT := $(TILE_BUILD)/stamps/place_report.$(call tile_hash,$(TILE_PLACE),flow/xtc_tile/report_place.tcl)
 TILE_CTS_REPORT := $(TILE_BUILD)/stamps/cts_report.$(call tile_hash,$(TILE_CTS),flow/xtc_tile/report_place.tcl)
 TILE_VIEWS_STAMP := $(TILE_BUILD)/stamps/views.$(call tile_hash,$(TILE_FINAL),flow/xtc_tile/views.tcl)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-final tile-views
 tile-synth: $(TILE_SYNTH)
 tile-floorplan: $(TILE_FLOORPLAN)
 tile-place: $(TILE_PLACE_REPORT)
 tile-cts: $(TILE_CTS_REPORT)
 tile-route: $(TILE_ROUTE)
+tile-eco: $(TILE_ECO)
 tile-final: $(TILE_FINAL)
 tile-views: $(TILE_VIEWS_STAMP)
 
 $(TILE_SYNTH):
 	rm -rf $(TILE_BUILD)/synth $(TILE_BUILD)/stamps/synth.*
 	mkdir -p $(TILE_BUILD)/synth $(TILE_BUILD)/stamps $(TILE_RESULTS)
-	NUM_CORES=$(TILE_THREADS) ASAP7_USE_VT="$(TILE_FLAVOURS)" RTL_FILES="$(TILE_RTL)" \
+	NUM_CORES=$(TILE_THREADS) ASAP7_USE_VT="$(TILE_SYNTH_FLAVOURS)" RTL_FILES="$(TILE_RTL)" \
 	  $(SYNTH) $(SYNTH_SCRIPT) xtc_tile constraints/xtc_tile.sdc $(TILE_BUILD)/synth \
 	  > $(TILE_BUILD)/synth/synth.log 2>&1 || { tail -20 $(TILE_BUILD)/synth/synth.log; exit 1; }
 	grep -E "cells|registers|area|slack" $(TILE_BUILD)/synth/synth.log | tail -8
@@ -99,11 +105,25 @@ $(TILE_CTS): $(TILE_PLACE)
 $(TILE_ROUTE): $(TILE_CTS)
 	rm -f $(TILE_BUILD)/stamps/route.*
 	$(TILE_ORFS) do-route
+	cp $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route_drt.odb
 	touch $@
 
-$(TILE_FINAL): $(TILE_ROUTE)
+# the grade ECO on the routed tile, which the finishing steps then take
+$(TILE_ECO): $(TILE_ROUTE)
+	rm -f $(TILE_BUILD)/stamps/eco.*
+	mkdir -p $(TILE_BUILD)/eco
+	DB_IN=$(TILE_RESULTS)/5_route_drt.odb DB_OUT=$(TILE_RESULTS)/5_route.odb ECO_DIR=$(TILE_BUILD)/eco \
+	  GRADE_PERIOD_PS=$(GRADE_PERIOD_PS) GRADE_SETUP_MARGIN=10 GRADE_RECOVER_SLACK=20 SDC=constraints/xtc_tile.sdc CORNERS="slow fast" \
+	  ASAP7_USE_VT="$(TILE_FLAVOURS)" DONT_USE_CELLS="$(TILE_ECO_DONT_USE)" \
+	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  $(ROUTER) -threads $(TILE_THREADS) -exit -no_init flow/common/grade_eco.tcl > $(TILE_BUILD)/eco/grade.log 2>&1 \
+	  || { tail -20 $(TILE_BUILD)/eco/grade.log; exit 1; }
+	grep -E "^(before|after|cells swapped|LVT cells)" $(TILE_BUILD)/eco/grade.log
+	touch $@
+
+$(TILE_FINAL): $(TILE_ECO)
 	rm -f $(TILE_BUILD)/stamps/final.*
-	$(TILE_ORFS) do-finish do-gds
+	$(TILE_ORFS) ASAP7_USE_VT="$(TILE_FLAVOURS)" do-finish do-gds
 	DB=$(TILE_RESULTS)/6_final.odb DEF=$(TILE_BUILD)/final.def \
 	  $(ROUTER) -exit -no_init flow/xtc_tile/write_def.tcl > $(TILE_BUILD)/write_final_def.log 2>&1
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_BUILD)/final.gds

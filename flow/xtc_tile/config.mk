@@ -11,7 +11,10 @@ export SDC_FILE = $(TILE_ROOT)/constraints/xtc_tile.sdc
 export TILE_SDC = $(SDC_FILE)
 
 # libraries
+# Synthesis and the flow map to LVT and RVT. The grade ECO may also take
+# SLVT, so it and the steps after it read all three (FINAL_VT).
 export ASAP7_USE_VT = LVT RVT
+export FINAL_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)

@@ -15,7 +15,10 @@ export ADDITIONAL_LEFS = $(TILE_LEF)
 export ADDITIONAL_GDS = $(TILE_GDS)
 
 # libraries
+# Synthesis and the flow map to LVT and RVT. The grade ECO may also take
+# SLVT, so it and the steps after it read all three (FINAL_VT).
 export ASAP7_USE_VT = LVT RVT
+export FINAL_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_LIB_SLOW)

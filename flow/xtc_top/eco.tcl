@@ -4,10 +4,8 @@
 # only the nets that the repair changed are routed again.
 source [file join [file dirname [info script]] libraries.tcl]
 read_db $::env(DB_IN)
+set_dont_use $::env(DONT_USE_CELLS)
 
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] wire_rc.tcl]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.20
@@ -22,8 +20,13 @@ proc read_routed_wires {spef} {
   }
 }
 
+# The constraints come after the wires, because the port reference is
+# picked by clock arrival on them.
 remove_fillers
 read_routed_wires $::env(ECO_DIR)/before.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 set margin $::env(ECO_HOLD_MARGIN)
 puts [format "before: setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] [worst_slack -min]]
 

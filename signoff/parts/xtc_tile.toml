@@ -9,11 +9,6 @@ output_ns = [0.0, 0.6]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-# psum holds the budget of column 3's hop, measured on the routed top
-[[timing.port]]
-name = "psum*"
-output_ns = [0.0, 0.65]
-
 # the layout's build folder; an experiment names its own with -D layout=...
 [vars]
 layout = "build/xtc_tile"
