@@ -13,7 +13,7 @@ set groups {
   {-  "tile coefficients" {u_tile/bank\[}}
   {-  "tile error, signs, config" {u_tile/}}
   {7 "partial-sum hop" {\.u_east_row_sum\.g_hop\[}}
-  {8 "four-way sum" {\.u_east_row_sum\.residual}}
+  {8 "ADC less four sums" {\.u_east_row_sum\.residual}}
   {9 "round, saturate, out" {\.u_east_row_sum\.}}
   {-  "east error" {^u_east_error\.}}
   {-  "north strip" {^u_north_}}

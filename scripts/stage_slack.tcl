@@ -41,7 +41,7 @@ row 7 "partial-sum hop" func \
   {register {u_tile/u_phase[01]\.partial_sum} register {^g_row\[\d\]\.u_channel_adc_align\.(g_stage\[5\]|stage_valid\[5\])}} \
   {D {^g_row\[\d\]\.u_east_row_sum\.(g_hop\[\d\]\.(data|g_sample\.sample)|hop_valid)}} \
   {setup hold}
-row 8 "four-way sum" func \
+row 8 "ADC less the four sums" func \
   {register {^g_row\[\d\]\.u_east_row_sum\.(g_hop\[\d\]\.(data|g_sample\.sample)|hop_valid)}} \
   {D {^g_row\[\d\]\.u_east_row_sum\.residual}} \
   {setup hold}
