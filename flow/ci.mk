@@ -19,8 +19,11 @@ CI_TARGETS := function-top tile-views top-early bench-full-fault bench-full \
 # every level from its sources to GDS, then the sign-off command at both
 # grades and the project's own checks; the tile first, because the top's
 # level check and power read the tile's report
+# The grade levels keep their power goals open as pending rows (the locked
+# limits judge the 1.0 GHz goals on the workload at 0.909 ns), which the
+# release bars refuse, so they run without --release and end SIGNOFF OPEN.
 SIGNOFF_FLAGS ?=
-SIGNOFF_FLAGS_1100 ?= $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_1100 ?= $(filter-out --release,$(SIGNOFF_FLAGS))
 
 .PHONY: signoff
 signoff: tile-views top-final
