@@ -623,3 +623,173 @@ cases worked without a fault.
      - State both in the specification.
      - the specification, sections Clock gating and Scan
      - fixed
+
+Release 1.3 review
+------------------
+
+Release 1.3 signs off the same layout of each level at 1.0 GHz and at the
+1.1 GHz grade (document Speed grade of 1.1 GHz). The plan, with its first
+attempt built (tile-a1 and top-a1, both levels built at 909 ps with SLVT
+open to repair), was given with the requirements and the specification to
+a reviewer who had no part in them. R1 to R7 are the faults found. Slack is
+at SS with 5% OCV, power at TT on the bench's workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 26 20 12
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - R1
+     - high
+     - The grade levels' power goals are judged at 0.909 ns. The sign-off
+       command runs the workload at the signed-off period, and tile-a1
+       drew 8.0676 mW there against the 7.30 mW goal (7.4316 mW at
+       1.0 GHz). The 16 tiles alone would draw 129.1 mW against the
+       macro's 128.0 mW. Both goals at 1.1 GHz need about 6.57 mW a tile
+       at 1.0 GHz, 7% under release 1.2.
+     - The plan and the specification state that the grade levels measure
+       power at 1.1 GHz. The requirements set the power goals on the
+       workload at 1.0 GHz, which the 1.0 GHz levels hold; the locked
+       grade limits repeat the same figures at the grade's period, so
+       their power goals stay open as pending rows with the figures
+       measured, and no power measure is taken for them.
+     - sign-off power of ``xtc_tile_1100`` and ``xtc_top_1100``
+     - open, pending rows
+   * - R2
+     - high
+     - Building at 909 ps costs power at 1.0 GHz. tile-a1 drew 7.4316 mW
+       against the 7.30 mW goal, while the macro's goal leaves a tile about
+       7.20 mW beside the top's own cells. The rise is dynamic power
+       (internal +0.215 mW, switching +0.129 mW); leakage rose by only
+       0.014 mW, so the SLVT leakage estimate holds and the sizing cost
+       was not priced.
+     - A tile budget of 7.20 mW at 1.0 GHz, checked on every attempt. Run
+       a3 (no SLVT for registers, clock gates and the tree, 30 ps less
+       repair margin) gave 7.395 mW, so the third attempt builds both
+       levels for 1.0 GHz and closes the grade on the routed database by
+       swapping only the cells of failing paths to SLVT, and moves LVT
+       cells with slack to RVT (specification, section Speed grades).
+     - sign-off power of ``xtc_tile`` and ``xtc_top`` on each attempt
+       (runs a4, a5 and the release run)
+     - fixed
+   * - R3
+     - high
+     - The 650 ps budget on ``psum`` does not hold column 3's hop. From
+       top-a1's views the top's side of column 3's ``psum`` takes 727.9 ps
+       (732.5 ps flat), because the subtraction's carry chain follows the
+       pin and the hop register is clocked about 90 ps before the tiles'
+       registers. The tile signs ``psum`` off at +61.2 ps while the top has
+       +16.9 ps, so a rebuilt tile could spend the top's share.
+     - Column 3's subtraction moves from the hop stage into stage 8
+       (specification, sections Pipeline and RTL freeze). Every hop is a
+       plain register, the top's side of ``psum`` is that of columns 0 to
+       2 (at most 528 ps in top-a1), and the tile's own 600 ps budget holds
+       it.
+     - the locked bench unchanged on the new RTL; stage 7 of the per-stage
+       table and the tile's and top's sign-off at both grades
+     - fixed
+   * - R4
+     - medium
+     - In top-a1, 161 of 192 column-3 hop registers have a hold buffer on
+       their input, and the top's worst setup path passes two of them
+       (56 ps at SS) while the endpoint keeps +64.3 ps of hold at FF.
+     - No hold padding is removed. With the subtraction in stage 8 the hop
+       registers take ``psum`` directly, and setup on the paths that miss
+       the grade is closed by the grade ECO; hold stays as repaired.
+     - the grade ECO's log and sign-off hold at FF of both grades
+     - closed by R3
+   * - R5
+     - medium
+     - Flat timing chose its port reference before the parasitics were
+       read: it printed a mean of 340.5 ps against 460.1 ps with wires,
+       and the register chosen sat 6.1 ps from the true mean.
+     - The parasitics are read first, and the reference fails when no
+       register lies within 5 ps of the mean.
+     - ``make top-flat-timing`` (its log prints the reference and its
+       distance from the mean)
+     - fixed
+   * - R6
+     - low
+     - The plan's release 1.2 table took its port rows from the old
+       reference. With the specification's, ``out_*`` has the least
+       margin of the ports at 909 ps (+3.6 ps).
+     - The plan's table takes the port rows from the runs with the
+       specification's reference.
+     - flat timing at both periods
+     - fixed
+   * - R7
+     - low
+     - The specification still gave ``psum`` 600 ps against 650 ps in the
+       constraints, and the constraints cited a section Speed grades that
+       did not exist.
+     - The specification gains the section Speed grades and its Timing
+       budgets follow the constraints (``psum`` is back at 600 ps, R3).
+     - the specification
+     - fixed
+
+The reviewer also worked cases that hold. At 909 ps no stage misses setup
+in top-a1 (stage 7 +12.4 ps, stage 8 +22.4 ps, ``err_*`` +20.0 ps); hold
+at FF is +7.1 ps in the tile and +9.1 ps in the top; the SLVT share is
+9.0% of the tile's cells and 5.4% of the top's; no register moved between
+stages in that attempt and no flow step retimes; the scan chains hold at
+most 245 flops and shift at 4.0 ns keeps +0.311 ns; the port registers lie
+within 21 ps of the mean at 909 ps, under both 30 ps and 5% of the period;
+and the other tile budgets hold (inputs use at most 559 ps, ``cfg_rdata``
+547 ps). The retimed row sum of R3 came after the review, and the bench's
+reset runs cover it as the locked bench stands (``test=core_reset``,
+``test=reset_race``).
+
+The row-sum retiming of case R3 (column 3's subtraction moved into stage 8)
+came after that review and was given to a second reviewer with no part in
+it, who worked its arithmetic, each reset, scan and stage 8's timing. S1 and
+S2 are the faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 26 20 12
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - S1
+     - low
+     - The specification's Pipeline section gave stage 8 "141.8 ps more
+       room than stage 7", a figure that is stage 9's slack at 909 ps.
+     - The sentence gives what closes stage 8 instead.
+     - the specification
+     - fixed
+   * - S2
+     - low
+     - The per-stage table still named stage 8 the four-way sum, which now
+       has five operands, and its page showed release 1.2's register names.
+     - Stage 8 is named "ADC less the four sums" in both flat scripts, and
+       the pages are made again from the release's layout.
+     - ``make doc-stage-slack``
+     - fixed
+
+Cases that hold. The new and old stage 8 are equal for every input: a SAT
+proof over the module's arithmetic, full scale and wrap included, which
+fails when the ADC sample is zero-extended instead of sign-extended. The
+sample register shares column 3's clock gate, so it loads in the cycles
+that the old hop register did. Old and new modules side by side, with
+random traffic, random resets of 1 to 6 cycles and random ``scan_en``, gave
+no mismatch over 200,000 cycles at each of seeds 1 to 3 (two-state, random
+start) and seeds 7, 11 and 12 (four-state), while a zero-extended sample
+(6,145 mismatches) and column 3's hop gated a cycle late (13,917) were
+caught. Only the core reset reaches the row sum. The 80 new flops are on
+the top's chains, which hold at most 221 flops, and shift mode keeps setup
++0.589 ns and hold +0.031 ns. Stage 8 in top-a4 keeps +5.3 ps at 909 ps and
++96.3 ps at 1.0 ns at SS, and +26.1 ps of hold at FF, the worst setup path
+of the macro at the grade. Not done: a complete sequential equivalence
+proof of the two modules (stopped after 15 minutes at about six clock
+edges), and the side-by-side simulation is not part of the project; the
+sign-off command's equivalence check covers the netlists against the new
+RTL, and the locked bench passes on it.

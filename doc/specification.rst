@@ -178,8 +178,9 @@ edges and in the channels between the tiles.
        east along its row, repeaters and clock buffers
    * - east strip
      - ``err_*`` input registers and the row registers toward the tiles, the
-       partial-sum hop registers, the four-way sum, subtraction, rounding
-       and saturation, and the ``out_*`` registers
+       partial-sum hop and ADC sample registers, the sum of the scaled ADC
+       sample less the four partial sums, rounding and saturation, and the
+       ``out_*`` registers
    * - north strip
      - the AHB-Lite slave, the mailbox, the clock-domain crossing and the
        core-side control that drives the configuration bus of each column
@@ -220,10 +221,10 @@ Pipeline
      - carry-propagate add, partial-sum register
      - tile, east side
    * - 7
-     - partial-sum hop register; for column 3 also 64 x ADC minus its sum
+     - partial-sum hop registers, ADC sample register
      - east strip
    * - 8
-     - four-way sum and subtraction
+     - 64 x ADC less the four partial sums
      - east strip
    * - 9
      - rounding, saturation, ``out_*`` registers
@@ -237,11 +238,15 @@ Interface and the reference model change with it. The ADC samples are
 delayed by the alignment registers so that they reach stage 8 with their
 partial sums. The hop from the partial-sum register of column 0 to the east
 strip is about 250 um on M6, driven by repeaters in the channels, and it has
-a cycle to itself. Column 3 abuts the east strip, so its hop stage has a
-short wire and also subtracts its partial sum from the scaled ADC sample.
-Stage 8 then adds four operands rather than five, and the ADC samples need
-one alignment register fewer. The subtraction makes column 3's hop one of
-the top's tightest stages (section Timing budgets).
+a cycle to itself. Up to release 1.2, column 3's hop, which abuts the east
+strip, also subtracted its partial sum from the scaled ADC sample, so that
+stage 8 added four operands. From release 1.3 every hop register takes its
+partial sum as it is, the ADC sample is registered beside them, and stage 8
+forms 64 x ADC less the four sums. The subtraction's 24-bit carry chain
+left the hop stage, where it made column 3's ``psum`` need about 730 ps
+outside the tile at 909 ps (design review, cases P1 and R3), and stage 8
+takes one more operand, which the grade ECO closes at 909 ps (section Speed
+grades).
 
 The error signs enter at the east edge, are re-timed once for their row and
 once at the tile, and change the coefficients five cycles after they are
@@ -748,17 +753,40 @@ arcs.
      - 2.3 ns
 
 All tile ports are registered inside the tile. The hardened tile is
-constrained with 600 ps input and output delays relative to ``clk``, which
-leaves 370 ps inside the tile at each edge and 600 ps to the top for the
-wire between a tile pin and the top's register. Column 3's hop stage
-subtracts the tile's partial sum from the scaled ADC sample in the same
-cycle, and from the routed top of run base-top-so-1 that path takes about
-700 ps from the ``psum`` pin, setup included, so it lives on output slack
-that the tile's own budget does not hold (design review, case P1). A
-740 ps output budget on ``psum`` was tried in run a2 and cost the tile
-0.17 mW, so the budget stays at 600 ps, and the top's sign-off and flat
-timing, which read the tile's routed views, hold the path. These tile
-budgets are checked by flat timing of the routed top.
+constrained with 600 ps input and output delays relative to ``clk`` at both
+speed grades, which leaves 355 ps inside the tile at each edge at 1.0 ns
+and 264 ps at 0.909 ns, with the tile's 45 ps of setup uncertainty, and
+600 ps to the top for the wire between a tile pin and the top's register.
+Since release 1.3 every hop register takes ``psum`` as it is (section
+Pipeline), so column 3's hop needs no more outside the tile than the other
+columns, and the tile's own sign-off holds its share of every hop (design
+review, case P1). Flat timing of the routed top gives each tile port
+group's use of the 600 ps at both periods (document Speed grade of
+1.1 GHz).
+
+Speed grades
+------------
+
+From release 1.3 the same layout of each level is signed off at two
+periods of ``clk``: 1.0 ns, the specification's clock, and 0.909 ns, the
+1.1 GHz grade (levels ``xtc_tile_1100`` and ``xtc_top_1100``). Every other
+limit is the same at both: uncertainties, derates, the fabric clock, scan
+shift at 4.0 ns, the port budgets in ns and the tile budgets above. The
+constraints take the period from ``CLK_PERIOD_PS``, which each sign-off
+mode sets. The crossing and ``rst_n`` bounds of one core period follow it.
+
+Both levels are built for 1.0 ns, because repair that aims at 0.909 ns
+sizes up and swaps cells over the whole tile and raised its power at
+1.0 GHz from 7.07 to 7.40 mW (runs a1 and a3 of document Speed grade of
+1.1 GHz), over the macro's share of 7.18 mW a tile. The paths that miss
+0.909 ns are then closed on each routed database by the grade ECO, which
+swaps their slowest cells, one at a time on the worst path, to SLVT. SLVT
+keeps the footprint, pins and wires of the cell, so nothing is placed or
+routed again. Registers, clock gates and the clock tree keep their
+threshold voltage, because they switch in every cycle, and the flow itself
+takes no SLVT. The power goals are judged on the workload at 1.0 GHz. The
+sign-off of the grade levels runs the workload at 0.909 ns, so their power
+figure is that of 1.1 GHz (document Integration, section Power).
 
 Targets
 -------
@@ -771,9 +799,9 @@ Targets
      - limit
      - measured by
    * - core clock
-     - 1.0 ns, uncertainty 30 ps setup and 8 ps hold, SS with 5% OCV, hold
-       at SS and FF
-     - sign-off timing
+     - 1.0 ns, and 0.909 ns for the 1.1 GHz grade, uncertainty 30 ps setup
+       and 8 ps hold, SS with 5% OCV, hold at SS and FF
+     - sign-off timing of each grade
    * - fabric clock
      - 4.0 ns, uncertainty 100 ps setup and 8 ps hold
      - sign-off timing
@@ -824,3 +852,10 @@ tile), and the tile chain inputs are held at 0 outside shift (the scan-in
 wires and repeaters across the array, about 0.45 mW of the top in run
 base-top-so-1). The outline of the section Outline as built is unchanged
 and is held by the limits of both levels as a goal on die area.
+
+For release 1.3 the freeze is lifted for retiming inside the nine stages
+only. One change was made: column 3's subtraction from the scaled ADC
+sample moved from the hop stage (7) into stage 8, for the 730 ps that
+column 3's ``psum`` needed outside the tile at 0.909 ns (section Pipeline).
+The function is bit-exact and the latency stays 9 cycles: the locked bench
+passes as it is, and the model and its tests are unchanged.
