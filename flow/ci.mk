@@ -1,8 +1,12 @@
 # checks that every landing runs, besides the tile's flow through placement
-.PHONY: model-test function-top function-tile
+.PHONY: model-test function-top function-tile flat-reference-test
 
 model-test:
 	python3 -m unittest discover -s model
+
+# flat timing's port reference on made-up arrivals, one case of which must fail
+flat-reference-test:
+	tclsh tests/flat_reference/test.tcl
 
 # The mutant draw takes most of the time. It gets eight threads and runs
 # beside the layout's checks, and each run writes to a folder of its own.
@@ -14,7 +18,7 @@ function-tile:
 
 # longest first, so that the two slots end together
 CI_TARGETS := function-top tile-views top-early bench-full-fault bench-full \
-	function-tile model-test $(CI_TARGETS) top-check-floorplan top-check-sources
+	function-tile model-test flat-reference-test $(CI_TARGETS) top-check-floorplan top-check-sources
 
 # every level from its sources to GDS, then the sign-off command at both
 # grades and the project's own checks; the tile first, because the top's
