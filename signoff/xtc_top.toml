@@ -16,3 +16,4 @@ name = "xtc_tile"
 lef = "$tile_views/xtc_tile.lef"
 gds = "$tile_views/xtc_tile.gds"
 lib = { slow = "$tile_views/xtc_tile_slow.lib", typical = "$tile_views/xtc_tile_typical.lib", fast = "$tile_views/xtc_tile_fast.lib" }
+report = "build/signoff/xtc_tile/report.json"
