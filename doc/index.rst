@@ -9,6 +9,7 @@ XTC canceller
    integration
    design_review
    power
+   speed_grade
    power_tile
    power_top
    eco

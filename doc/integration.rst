@@ -5,7 +5,9 @@ XTC is delivered as one hard macro, ``xtc_top``, for the ASAP7 kit. The
 macro is 270.864 um wide and 274.320 um high, and it holds 16 copies of the
 hardened tile ``xtc_tile`` (60.48 um square) in a 4x4 array with the top's
 own logic in the strips and channels around them. It closes at 1.0 GHz on
-``clk`` at the SS corner (0.63 V, 100 C) and at 4.0 ns on ``hclk``. Each
+``clk`` at the SS corner (0.63 V, 100 C) and, from release 1.3, the same
+layout also at the 1.1 GHz grade (0.909 ns), with 4.0 ns on ``hclk`` at
+both. Each
 port of the PHY has one instance. The macro takes the transmit symbols and
 ADC samples of the four pairs from the analog front end on its west edge,
 exchanges cancelled samples and error signs with the equalizer on its east
@@ -13,11 +15,40 @@ edge, and is configured over AHB-Lite on its north edge.
 
 The ports, the cycle timing and the registers are specified in the document
 Interface, and the sizes, budgets and pin edges are derived in the document
-Specification. Release 1.2 has the function of release 1.1 (registered
-AHB-Lite responses, document Registered AHB-Lite responses) and is built
-from its sources, with the power changes of the document Power. Figures in
-this document are from the routed top of run top-9 and the tile of run
-tile-9 unless a run is named.
+Specification. Release 1.3 has the function of release 1.1 (registered
+AHB-Lite responses, document Registered AHB-Lite responses), the power
+changes of release 1.2 (document Power) and the speed grade (document
+Speed grade of 1.1 GHz). Figures in this document are from the routed top
+of run top-10 and the tile of run tile-10 unless a run is named.
+
+Speed grades
+------------
+
+A chip takes the same views at either grade and chooses the constraints of
+its grade from the hand-off views:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - grade
+     - functional mode
+     - shift mode
+   * - 1.0 GHz
+     - ``xtc_top_func.sdc``, ``xtc_tile_func.sdc``
+     - ``xtc_top_shift.sdc``, ``xtc_tile_shift.sdc``
+   * - 1.1 GHz
+     - ``xtc_top_func_1100.sdc``, ``xtc_tile_func_1100.sdc``
+     - ``xtc_top_shift_1100.sdc``, ``xtc_tile_shift.sdc``
+
+The files differ only in the period of ``clk`` (1.0 and 0.909 ns) and in
+the bounds of one core period on ``rst_n`` and on the clock-domain
+crossings, which follow it, also in shift mode. The port budgets are the
+same in ns at both grades. The clock tree and the port registers are the
+same layout at both grades, so their arrivals (sections Clocks and Port
+registers) hold for both. Power is given at 1.0 GHz, where the goals
+apply, and at 1.1 GHz as the grade levels' sign-off measured it (section
+Power).
 
 Placement and pins
 ------------------
@@ -177,24 +208,28 @@ and gives it as a share of the 0.7 V supply.
      - run
    * - ``xtc_tile``
      - 1%
-     - 0.161% (1.13 mV)
-     - tile-so-8
+     - 0.162% (1.13 mV)
+     - tile-so-9
    * - ``xtc_top``
      - 2%
-     - 1.256% (8.79 mV)
-     - top-so-5, on the layout of run top-9
+     - 1.303% (9.12 mV)
+     - top-so-6, on the layout of run top-10
    * - both levels
      - 3%
-     - 1.42%
+     - 1.47%
      -
 
-On the bench's workload at the typical corner, in functional mode, each
-tile draws 7.07 mW (run tile-so-8) and the macro 125.93 mW, of which
-113.19 mW are in the 16 tiles and 12.75 mW in the top's own cells
-(run top-so-5). Release 1.1 drew 8.12 and 142.6 mW. A chip's power
-budget should take the macro's figure for a busy link; the workload holds
-the symbols valid in almost every cycle and adapts in about a third of
-them. The document Power gives the breakdown by class and unit.
+On the bench's workload at the typical corner, in functional mode at
+1.0 GHz, each tile draws 7.10 mW (run tile-so-9) and the macro 125.92 mW,
+of which 113.68 mW are in the 16 tiles and 12.24 mW in the top's own cells
+(run top-so-6). Release 1.2 drew 7.07 and 125.93 mW, release 1.1 8.12
+and 142.6 mW. At the 1.1 GHz grade the same workload at 0.909 ns draws
+7.71 mW a tile (run tile1100-so-1) and 136.79 mW for the macro (run
+top1100-so-1); no other grade figure was measured. A chip's power budget
+should take the macro's figure at its grade for a busy link; the workload
+holds the symbols valid in almost every cycle and adapts in about a third
+of them. The document Power gives the breakdown by class and unit, and the
+static drop above is at 1.0 GHz.
 
 Clocks
 ------
@@ -210,8 +245,8 @@ Clocks
    * - ``clk``
      - PHY PLL, half the symbol rate
      - south edge, at the southwest corner
-     - 1.0 ns in functional mode, the canceller and the core side of the
-       mailbox
+     - 1.0 ns in functional mode (0.909 ns at the 1.1 GHz grade), the
+       canceller and the core side of the mailbox
    * - ``hclk``
      - fabric clock
      - north edge
@@ -236,18 +271,20 @@ the whole array gives:
      - skew
      - registers
    * - SS
-     - 550.2 ps
-     - 78.9 ps
-     - 25,862
+     - 546.8 ps
+     - 77.8 ps
+     - 25,918
    * - FF
-     - 343.0 ps
-     - 57.0 ps
-     - 25,862
+     - 323.1 ps
+     - 37.0 ps
+     - 25,918
 
-Release 1.2's tile clock arrives about 35 ps later at SS than release
-1.1's, because its leaves take up to 30 sinks from smaller buffers to save
-power, and the top follows it (release 1.1: 518.6 and 77.8 ps at SS, 310.5
-and 35.5 ps at FF).
+The figures are the same at both grades (``make top-clock-check`` runs at
+both periods). Release 1.2's tile clock arrives about 35 ps later at SS
+than release 1.1's, because its leaves take up to 30 sinks from smaller
+buffers to save power, and the top follows it (release 1.1: 518.6 and
+77.8 ps at SS, 310.5 and 35.5 ps at FF; release 1.2: 550.2 and 78.9 ps at
+SS, 343.0 and 57.0 ps at FF).
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -272,49 +309,49 @@ the routed top and tile netlists with each tile copy's own parasitics.
    * - ``clk``
      - ``adc_*``, ``tx_*``
      - 114
-     - 469.5 / 479.9 / 485.9
-     - 288.4 / 293.1 / 298.3
+     - 440.1 / 471.0 / 487.1
+     - 267.8 / 288.8 / 299.6
    * - ``clk``
      - ``err_*``
      - 9
-     - 439.5 / 462.5 / 485.3
-     - 267.5 / 282.6 / 302.3
+     - 447.8 / 456.1 / 478.0
+     - 269.2 / 276.4 / 291.7
    * - ``clk``
      - ``out_*``
      - 97
-     - 445.9 / 457.5 / 474.3
-     - 275.3 / 285.5 / 299.3
+     - 438.3 / 452.6 / 470.7
+     - 272.3 / 282.7 / 295.8
    * - ``clk``
      - all ports
      - 220
-     - 439.5 / 469.3 / 485.9
-     - 267.5 / 289.3 / 302.3
+     - 438.3 / 462.3 / 487.1
+     - 267.8 / 285.6 / 299.6
    * - ``clk``
      - the top's own registers, all
-     - 2,374
-     - mean 471.3
-     - mean 291.6
+     - 2,430
+     - mean 466.3
+     - mean 287.7
    * - ``hclk``
      - AHB-Lite inputs and ``hresetn``
      - 86
-     - 110.2 / 113.2 / 115.2
-     - 62.2 / 63.8 / 65.6
+     - 89.8 / 97.8 / 105.4
+     - 48.6 / 54.6 / 60.8
    * - ``hclk``
      - AHB-Lite outputs
      - 57
-     - 110.2 / 113.0 / 115.7
-     - 62.6 / 64.1 / 65.6
+     - 90.5 / 100.0 / 105.4
+     - 49.2 / 56.3 / 60.8
    * - ``hclk``
      - all ports
      - 88
-     - 110.2 / 113.2 / 115.7
-     - 62.2 / 63.8 / 65.6
+     - 89.8 / 97.6 / 105.4
+     - 48.6 / 54.4 / 60.8
 
-The port registers of ``clk`` spread over 46.4 ps at SS and 34.8 ps at FF,
-and those of ``hclk`` over 5.5 ps and 3.4 ps, in run top-9. Release 1.2's
-port registers of ``clk`` sit about 38 ps later at SS than release 1.1's
-(mean 469.3 against 430.7 ps), and a chip's retiming flops must be
-balanced to the new figures. The figures come from
+The port registers of ``clk`` spread over 48.8 ps at SS and 31.8 ps at FF,
+and those of ``hclk`` over 15.6 ps and 12.3 ps, in run top-10, at both
+grades. Release 1.3's port registers of ``clk`` sit 7 ps earlier at SS
+than release 1.2's (mean 462.3 against 469.3 ps, release 1.1 430.7 ps), and
+a chip's retiming flops must be balanced to these figures. The figures come from
 ``make top-clock-check``, which finds the port registers by the fan-out
 cones of the input ports and the fan-in cones of the output ports, and
 fails when a group of ports reaches no register.
@@ -556,13 +593,13 @@ Hand-off views
      - parasitics of the routed top and tile, one file for each corner, all
        from the kit's single RC set
    * - SDC
-     - the constraints of the functional and shift modes of both levels,
-       with every value resolved
+     - the constraints of the functional and shift modes of both levels at
+       each grade, with every value resolved (section Speed grades)
    * - manifest
      - every file with its size and SHA-256
 
 The views are written by ``make handoff`` from the routed layouts (runs
-top-9 and tile-9 for release 1.2).
+top-10 and tile-10 for release 1.3).
 
 Accuracy of the timing views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -619,22 +656,26 @@ combinational arcs from ``hresetn``, ``hwdata[12:8]`` and ``test_mode`` to
 at the AHB-Lite address-phase inputs.
 
 Flat timing of both routed netlists is the stricter analysis of the
-macro's inside. On the layout of run top-9 the sign-off command, which
-times the tiles by their views, gave +23.7 ps of setup at SS and +10.1 ps
-of hold at FF (run top-so-5), and flat timing gave +3.7 ps and +10.5 ps,
-its setup figure on an ``err_sign`` port path (release 1.0, run top-8:
-+34.9 and +10.6 ps, flat +28.2 and +10.6 ps).
-On paths between registers into and out of a tile, the views read at most
-0.8 ps more slack than flat timing. Flat timing counts the tiles' registers
-in the mean clock arrival from which the port budgets start, so it reads
-up to 70 ps less slack than sign-off on paths at the ports. The
-path-by-path comparison is in the run record Tile: constraints against
-flat timing.
+macro's inside. On the layout of run top-10 the sign-off command, which
+times the tiles by their views, gave +106.9 ps of setup at SS and +6.6 ps
+of hold at FF at 1.0 GHz (run top-so-6) and +15.9 ps of setup at
+the 1.1 GHz grade (run top1100-so-1). Flat timing gave +91.3 ps and
++0.3 ps of setup at the two periods, the latter on an ``out_data`` port
+path, and +29.4 ps of hold at SS and +10.5 ps at FF (release 1.2, run
+top-9: +23.7 and +10.1 ps at sign-off, flat +3.7 and +10.5 ps). Since
+release 1.3 flat timing starts the port budgets from the mean clock
+arrival at the top's own registers, as the sign-off does; release 1.2's
+flat timing also counted the tiles' registers, which put its reference
+about 50 ps later. On paths between registers into and out of a tile, the
+views read at most 0.8 ps more slack than flat timing. The path-by-path
+comparison is in the run record Tile: constraints against flat timing.
 
 .. include:: stage_slack.rst
 
-The table above comes from ``make doc-stage-slack`` on the layout of run
-top-9 (release 1.2).
+.. include:: stage_slack_1100.rst
+
+The tables above come from ``make doc-stage-slack`` on the layout of run
+top-10 (release 1.3), at each grade's period.
 
 Verification
 ------------
@@ -647,40 +688,41 @@ Verification
      - result
      - run
    * - sign-off command, tile
-     - SIGNOFF PASS with the power goal (7.07 mW), also under the release
-       bars from a clean checkout of release 1.2
-     - tile-so-8, signoff-4
+     - SIGNOFF PASS at 1.0 GHz with the power goal (7.10 mW); SIGNOFF OPEN
+       at the grade, only its power goal at 0.909 ns open (7.71 mW)
+     - tile-so-9, tile1100-so-1, signoff-5
    * - sign-off command, top
-     - SIGNOFF PASS with the power goal (125.93 mW), also under the
-       release bars from a clean checkout of release 1.2
-     - top-so-5, signoff-4
+     - SIGNOFF PASS at 1.0 GHz with the power goal (125.92 mW); SIGNOFF OPEN at the grade, only its power goal at 0.909 ns (136.79 mW) and the level check that follows the tile's open
+     - top-so-6, top1100-so-1, signoff-5
    * - DRC of the top
      - no violation outside the classes that stock blocks also show, in
-       the 157 of 784 windows that the sign-off command draws by default
-     - top-so-5; release 1.0 in three further draws, drc-seed-1 to
-       drc-seed-3
+       the windows that the sign-off command draws by default
+     - top-so-6; release 1.2 and 1.0 in further draws (run record Top:
+       DRC)
    * - LVS
      - passes, with the tiles traced only to their pins
-     - top-so-5
+     - top-so-6
    * - flat timing of both routed netlists
-     - +3.7 ps setup at SS (an ``err_sign`` port path, whose reference is
-       stricter than sign-off's), +25.3 ps hold at SS, +10.5 ps hold at FF
-     - top-9
+     - setup at SS +91.3 ps at 1.0 ns and +0.3 ps at 0.909 ns (an
+       ``out_data`` port path), hold +29.4 ps at SS and +10.5 ps at FF
+     - top-10
    * - clock array and port registers
-     - 550.2 ps insertion and 78.9 ps skew at SS, 343.0 ps and 57.0 ps at FF
-     - top-9
+     - 546.8 ps insertion and 77.8 ps skew at SS, 323.1 ps and 37.0 ps at
+       FF, at both periods
+     - top-10
    * - scan shift simulation
      - passes through all 108 chains, through the gates on the tile chain
        inputs
-     - top-9
+     - top-10
    * - AHB-Lite port paths
      - no path from an input port to ``hreadyout``, ``hresp`` or ``hrdata``
        (19 in the release 1.0 top, where the check fails)
-     - top-9
+     - top-10
    * - hand-off views
-     - abstract, read-back of the SDC and port arcs within 10 ps; no arc
-       from an input port to the AHB-Lite outputs but ``test_mode``'s
-     - top-9
+     - abstract, read-back of the SDC of both grades and port arcs within
+       10 ps; no arc from an input port to the AHB-Lite outputs but
+       ``test_mode``'s
+     - top-10
 
 The kit has no antenna rules, so no antenna check was made. The views have
 not been read by a chip-level flow.
@@ -692,3 +734,9 @@ Open items
   DRC over further draws gives how many), and LVS traces the tiles only to
   their pins.
 - Only the R0 placement of the macro was analysed.
+- At the 1.1 GHz grade the power goals of the locked limits are judged on
+  the workload at 0.909 ns, where the macro draws more than 128.0 mW; the
+  goals apply at 1.0 GHz, where the macro meets them (document Speed grade
+  of 1.1 GHz).
+- The grade's setup margins are small: flat timing at 0.909 ns keeps
+  +0.3 ps on the ``out_data`` ports.

@@ -181,3 +181,10 @@ tile could not spend the slack that column 3's hop needs. Run a2 showed it
 costs the tile 0.17 mW (7.2458 mW), so the budget stays at 600 ps and the
 top's sign-off on the tile's routed views holds the hop (+31.9 ps at SS).
 The attempts and their figures are in ``runs/power-1.2.rst``.
+
+Release 1.3 keeps these goals at 1.0 GHz with its speed grade (document
+Speed grade of 1.1 GHz): 7.1049 mW a tile (run tile-so-9) and 125.92 mW
+for the macro, of which 12.24 mW in the top's own cells (run top-so-6).
+The pages Power of xtc_tile and Power of xtc_top now show these runs.
+Column 3's hop is a plain register since release 1.3, which closes case
+P1 without the 740 ps budget.

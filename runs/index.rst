@@ -670,6 +670,198 @@ fill. The record named in the last column gives the paths and the fix.
      - 14,721 and 18,816
      - -
      - release
+   * - an909
+     - 0388bb5
+     - xtc_top
+     - flat timing of release 1.2's routed layout at 909 and 1000 ps (analysis)
+     - -70.0 at 909 ps (err_*), +21.0 at 1000 ps
+     - -
+     - +25.3 / +10.5
+     - -
+     - -
+     - -
+     - -
+     - grade-1.3
+   * - a1
+     - 0ad3cbb+
+     - xtc_tile
+     - routed, built at 909 ps with SLVT open to repair; 7.4316 mW at 1.0 GHz
+     - +56.8 at 909 (sign-off)
+     - 0
+     - - / +7.1
+     - -
+     - -
+     - 14,954
+     - -
+     - grade-1.3
+   * - top-a1
+     - 0ad3cbb+
+     - xtc_top
+     - routed on a1, built at 909 ps; own cells 13.185 mW
+     - +16.9 at 909 (sign-off)
+     - 0
+     - - / +9.1
+     - -
+     - -
+     - 17,527
+     - -
+     - grade-1.3
+   * - a2
+     - 0ad3cbb+
+     - xtc_tile
+     - routed, a1 with a power recovery call that changed nothing
+     - +28.9 at 909 (sign-off)
+     - 0
+     - - / +6.9
+     - -
+     - -
+     - -
+     - -
+     - grade-1.3
+   * - a3
+     - 0ad3cbb+
+     - xtc_tile
+     - routed, no SLVT in registers, gates, tree; repair 30 ps short; 7.3950 mW
+     - +25.0 at 909 (sign-off)
+     - 0
+     - - / +7.8
+     - -
+     - -
+     - 14,882
+     - -
+     - grade-1.3
+   * - a4
+     - 0122485+
+     - xtc_tile
+     - routed for 1.0 GHz, SLVT loaded and barred, grade ECO; 7.1969 mW
+     - +14.0 at 909, +105.0 at 1000
+     - 0
+     - - / +9.6
+     - -
+     - -
+     - 14,741
+     - -
+     - grade-1.3
+   * - top-a4
+     - 0122485+
+     - xtc_top
+     - routed on a4 with the retimed row sum, grade and hold ECOs; own 12.552 mW
+     - +10.5 at 909, +101.5 at 1000
+     - 0
+     - - / +10.4
+     - -
+     - -
+     - -
+     - -
+     - grade-1.3
+   * - a5
+     - 0122485+
+     - xtc_tile
+     - routed as release 1.2, grade ECO with RVT recovery (5 ps aim); 7.0969 mW
+     - +4.1 at 909, +95.1 at 1000
+     - 0
+     - - / +6.6
+     - -
+     - -
+     - 14,721
+     - -
+     - grade-1.3
+   * - top-a5
+     - 0122485+
+     - xtc_top
+     - routed on a5, grade ECO with RVT recovery (5 ps aim)
+     - -1.7 at 909 (cfg_sel), FAIL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - grade-1.3
+   * - tile-10
+     - 450b783
+     - xtc_tile
+     - routed, grade ECO (10 ps aim): 380 cells to SLVT, 1,201 to RVT
+     - +10.0 at 909 (ECO's extraction)
+     - 0
+     - +7.5 (ECO)
+     - 0
+     - 0
+     - 14,721
+     - 2,153.9
+     - grade-1.3
+   * - top-10
+     - 450b783
+     - xtc_top
+     - routed on tile-10, grade ECO (15 ps aim): 28 to SLVT, 1,152 to RVT; hold ECO 74 buffers
+     - +15.1 at 909 (ECO's extraction)
+     - 0
+     - +10.5 FF (ECO)
+     - 0
+     - 0
+     - -
+     - -
+     - grade-1.3
+   * - tile-so-9
+     - 450b783
+     - xtc_tile
+     - sign-off at 1.0 GHz, layout tile-10, recorded (PASS); 7.1049 mW
+     - +108.0
+     - 0
+     - +6.6 at FF
+     - -
+     - 0
+     - 14,721
+     - 2,153.9
+     - grade-1.3
+   * - tile1100-so-1
+     - 450b783
+     - xtc_tile_1100
+     - sign-off at 0.909 ns, layout tile-10, recorded (OPEN: power goal at 0.909 ns, 7.7116 mW, pending)
+     - +17.0
+     - 0
+     - +6.6 at FF
+     - -
+     - 0
+     - 14,721
+     - 2,153.9
+     - grade-1.3
+   * - top-so-6a
+     - b32be77
+     - xtc_top
+     - sign-off at 1.0 GHz, layout top-10 (FAIL: counted each tile at the grade run's 7.71 mW, 135.63 mW)
+     - +106.9
+     - 0
+     - +6.6 at FF
+     - -
+     - 0
+     - 17,340
+     - 2,403.4
+     - grade-1.3
+   * - top-so-6
+     - c2b6010
+     - xtc_top
+     - sign-off at 1.0 GHz, layout top-10, recorded (PASS); 125.92 mW, own 12.24 mW
+     - +106.9
+     - 0
+     - +6.6 at FF
+     - -
+     - 0
+     - 17,340
+     - 2,403.4
+     - grade-1.3
+   * - top1100-so-1
+     - c2b6010
+     - xtc_top_1100
+     - sign-off at 0.909 ns, layout top-10, recorded (OPEN: power goal, 136.79 mW, and the tile's level)
+     - +15.9
+     - 0
+     - +6.6 at FF
+     - -
+     - 0
+     - 17,340
+     - 2,403.4
+     - grade-1.3
 
 Runs marked draft used the top's RTL while it was being written, before it
 was first committed.
