@@ -12,8 +12,11 @@ layers, IR drop, the bench's figures and the power goals on the workload at
 of release 1.2.
 
 The constraints take the period from ``CLK_PERIOD_PS`` (1000 when it is
-not set). Each sign-off mode sets it, the flow builds both levels at
-909 ps, and the own checks that depend on the period run at both.
+not set). Each sign-off mode sets it, the flow builds both levels for
+1.0 GHz and the grade ECO closes them at 909 ps (section Review and
+changes), and the own checks that depend on the period run at both. The
+plan below is the one that was reviewed; its first measures were built
+and then changed as the review and the attempts showed.
 
 Where release 1.2 stands at 909 ps
 ----------------------------------
