@@ -862,6 +862,18 @@ fill. The record named in the last column gives the paths and the fix.
      - 17,340
      - 2,403.4
      - grade-1.3
+   * - signoff-5
+     - e6b19d5
+     - all four
+     - make signoff --release, clean checkout, release 1.3: xtc_tile and xtc_top PASS, the grade levels OPEN on their power goals at 0.909 ns; 1 h 6 min
+     - +108.0 and +106.9 at 1.0 ns; +17.0 and +15.9 at 0.909 ns
+     - 0
+     - +6.6 and +6.6 at FF
+     - 0
+     - 0
+     - 14,721 and 17,340
+     - -
+     - release
 
 Runs marked draft used the top's RTL while it was being written, before it
 was first committed.

@@ -1,6 +1,46 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Run signoff-5 made ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of commit e6b19d5 beside the specification's lock, with an empty
+build folder and an empty home folder, in 1 hour 6 minutes 26 seconds
+(exit 0). It built the tile and the top for 1.0 GHz, closed both at the
+1.1 GHz grade by the grade ECO, signed ``xtc_tile`` and ``xtc_top`` off under
+the release bars and the grade levels without them (their power goals at
+0.909 ns are pending rows), ran the own checks at both periods, the full
+bench regression and its fault, and built the hand-off views with the
+constraints of both grades and the power tables::
+
+  after: setup WNS 10.0 ps at 909 ps, hold WNS 7.5 ps
+  after: setup WNS 15.1 ps at 909 ps, hold WNS 9.4 ps
+  PASS  record       42 of 42 items passed, 0 s
+  SIGNOFF PASS xtc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  PASS  record       42 of 42 items passed, 0 s
+  SIGNOFF OPEN xtc_tile_1100 (not signed off): 27 passed; open: goals; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SCAN SHIFT PASS: 108 chains
+  insertion 546.8 ps (limit 600.0), skew 77.8 ps (limit 100.0)
+  setup WNS 91.3 ps, TNS 0.0 ps
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  record       44 of 44 items passed, 0 s
+  SIGNOFF PASS xtc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  PASS  record       44 of 44 items passed, 0 s
+  SIGNOFF OPEN xtc_top_1100 (not signed off): 28 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults
+  largest difference: +1.3 ps at scan_out[107] fall output_max against hclk
+  build/handoff/xtc_top_slow.lib: 40 arcs to hreadyout hresp hrdata*, all from hclk or allowed
+
+The grade ECOs reproduced the runs of layouts tile-10 and top-10 cell for
+cell, and the record checks reproduce tile-so-9, tile1100-so-1, top-so-6
+and top1100-so-1 (7.1049 mW a tile and 125.92 mW for the macro at
+1.0 GHz; setup +108.0 and +106.9 ps at 1.0 ns, +17.0 and +15.9 ps at
+0.909 ns; hold +6.6 ps at FF). The open items of the grade levels are
+their power goals (7.7116 and 136.79 mW on the workload at 0.909 ns,
+against the locked 7.30 and 128.0 mW) and the top's level check, which
+follows the tile's OPEN. Commits after e6b19d5 change documents and
+records only.
+
 Release 1.2
 -----------
 
