@@ -28,8 +28,9 @@ uncertainty_ns = [0.008, 0.030]
 figure = "die_area_um2"
 max = 3658
 
-# Release 1.2: the power of one tile on the bench's workload run at the
-# typical corner, at least 10% under release 1.1's 8.12 mW.
+# Release 1.3: the power of one tile on the bench's workload run at the
+# typical corner with the core clock at 1.1 GHz, at the energy per cycle of
+# the 1.0 GHz goal of 7.30 mW (7.30 x 1.1).
 [[goal]]
 figure = "power_mw"
-max = 7.30
+max = 8.03

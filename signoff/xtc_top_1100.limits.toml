@@ -84,9 +84,9 @@ max = 0
 figure = "die_area_um2"
 max = 74304
 
-# Release 1.2: the power of the macro, its 16 tiles included, on the bench's
-# workload run at the typical corner, at least 10% under release 1.1's
-# 142.6 mW.
+# Release 1.3: the power of the macro, its 16 tiles included, on the
+# bench's workload run at the typical corner with the core clock at 1.1 GHz,
+# at the energy per cycle of the 1.0 GHz goal of 128.0 mW (128.0 x 1.1).
 [[goal]]
 figure = "power_mw"
-max = 128.0
+max = 140.8
