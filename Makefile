@@ -11,6 +11,15 @@ FLOW_PERIOD_PS := 1000
 GRADE_PERIOD_PS := 909
 export CLK_PERIOD_PS := $(FLOW_PERIOD_PS)
 
+# The outline that the layout targets build: square (the release's) or wide
+# (the derivative for a 312 x 240 um slot). The wide-* targets in flow/wide.mk
+# call make again with OUTLINE=wide.
+OUTLINE ?= square
+ifeq ($(wildcard flow/outline/$(OUTLINE).mk),)
+$(error no outline $(OUTLINE) in flow/outline)
+endif
+include flow/outline/$(OUTLINE).mk
+
 include $(sort $(wildcard tools/*.mk))
 include $(sort $(wildcard tb/*.mk))
 include $(sort $(wildcard flow/*.mk))

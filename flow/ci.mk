@@ -16,25 +16,54 @@ function-top:
 function-tile:
 	signoff run signoff/xtc_tile.toml --only lock,design,bench --out build/signoff/xtc_tile-function
 
+# The wide outline's levels are not laid out in CI: its tile's early run
+# takes the tile's synthesized netlist, which both outlines share, and its
+# top's takes the square top's synthesized netlist, from the same sources and
+# constraints (the wide top's own synthesis needs the wide tile's views).
+# The floorplan generator then lays out the wide outline from the same
+# netlists, and must keep it in its slot and its feed points in the
+# sign-off's configuration.
+.PHONY: wide-early wide-check-outline
+wide-early: tile-synth top-synth
+	signoff run signoff/xtc_tile_wide.toml --early $(TILE_SYNTH_BUILD)/synth/synth.v --out build/signoff/xtc_tile_wide-early
+	signoff run signoff/xtc_top_wide.toml --early $(TOP_BUILD)/synth/synth.v -D tile_views=$(TILE_VIEWS) \
+	  --out build/signoff/xtc_top_wide-early
+
+wide-check-outline: tile-synth top-synth
+	python3 scripts/floorplan.py --slot $(WIDE_SLOT) --tile-netlist $(TILE_SYNTH_BUILD)/synth/synth.v \
+	  --top-netlist $(TOP_BUILD)/synth/synth.v --out build/ci/wide_floorplan
+	python3 scripts/power_sources.py --floorplan build/ci/wide_floorplan/floorplan.json \
+	  --config signoff/parts/xtc_top_wide_feeds.toml
+
 # longest first, so that the two slots end together
 CI_TARGETS := function-top tile-views top-early bench-full-fault bench-full \
-	function-tile model-test flat-reference-test $(CI_TARGETS) top-check-floorplan top-check-sources
+	function-tile model-test flat-reference-test $(CI_TARGETS) top-check-floorplan top-check-sources \
+	wide-early wide-check-outline
 
-# every level from its sources to GDS, then the sign-off command at both
-# grades and the project's own checks; the tile first, because the top's
-# level check and power read the tile's report
-# The grade levels keep their power goals open as pending rows (the locked
-# limits judge the 1.0 GHz goals on the workload at 0.909 ns), which the
-# release bars refuse, so they run without --release and end SIGNOFF OPEN.
+# One outline's levels: layout to GDS, the sign-off command on each tile
+# level (the top's level check and power read the tile's report), the own
+# checks on the routed top, the sign-off command on each top level, and the
+# hand-off views.
 SIGNOFF_FLAGS ?=
-SIGNOFF_FLAGS_1100 ?= $(filter-out --release,$(SIGNOFF_FLAGS))
+OWN_CHECKS := check-fanout check-vt scan-shift-tile scan-shift-top top-clock-check top-flat-timing \
+	top-stage-slack top-hier-flat top-check-floorplan top-check-sources top-ahb-paths
 
-.PHONY: signoff
-signoff: tile-views top-final
-	signoff run signoff/xtc_tile.toml $(SIGNOFF_FLAGS)
-	signoff run signoff/xtc_tile_1100.toml $(SIGNOFF_FLAGS_1100)
-	$(MAKE) --no-print-directory check-fanout check-vt scan-shift-tile scan-shift-top top-clock-check top-flat-timing \
-	  top-stage-slack top-hier-flat top-check-floorplan top-check-sources top-ahb-paths bench-full bench-full-fault
-	signoff run signoff/xtc_top.toml $(SIGNOFF_FLAGS)
-	signoff run signoff/xtc_top_1100.toml $(SIGNOFF_FLAGS_1100)
-	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT= power-tables
+.PHONY: signoff signoff-outline own-checks
+own-checks: $(OWN_CHECKS)
+
+signoff-outline: tile-views top-final
+	for level in $(OUTLINE_TILE_LEVELS); do signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || exit 1; done
+	$(MAKE) --no-print-directory $(OWN_CHECKS)
+	for level in $(OUTLINE_TOP_LEVELS); do signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || exit 1; done
+	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=
+
+# Every level of both outlines: the wide outline's layout builds beside the
+# square's sign-off runs, and its own sign-off runs follow them, one whole
+# sign-off at a time; what both share (the tile's synthesis and the
+# workload's port activity) is made first. The bench's full regression and
+# the power tables come last.
+signoff:
+	$(MAKE) --no-print-directory tile-synth $(POWER_VCD_TILE) $(POWER_VCD_TOP)
+	$(MAKE) --no-print-directory -j 2 signoff-outline wide-layout
+	$(MAKE) --no-print-directory OUTLINE=wide signoff-outline
+	$(MAKE) --no-print-directory bench-full bench-full-fault power-tables

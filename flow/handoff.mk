@@ -1,4 +1,4 @@
-HANDOFF := build/handoff
+HANDOFF := build/handoff$(OUTLINE_SUFFIX)
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := slow typical fast
@@ -10,8 +10,8 @@ HANDOFF_LAYOUT ?= top-final tile-views
 
 HANDOFF_VIEWS := xtc_top.gds xtc_top.lef xtc_top.v xtc_tile.v \
 	$(foreach corner,$(HANDOFF_CORNERS),xtc_top_$(corner).lib xtc_top_$(corner).spef xtc_tile_$(corner).spef) \
-	$(foreach level,xtc_top xtc_tile,$(level)_func.sdc $(level)_shift.sdc $(level)_func_1100.sdc) \
-	xtc_top_shift_1100.sdc
+	$(foreach level,xtc_top xtc_tile,$(level)_func.sdc $(level)_shift.sdc) \
+	$(if $(filter $(GRADE_PERIOD_PS),$(CHECK_PERIODS_PS)),xtc_top_func_1100.sdc xtc_tile_func_1100.sdc xtc_top_shift_1100.sdc)
 
 HANDOFF_ROUTER = $(ROUTER) -threads $(HANDOFF_THREADS) -exit -no_init
 HANDOFF_TOP = ASAP7_USE_VT="$(TOP_FLAVOURS)" TILE_VIEWS=$(TILE_VIEWS) \
@@ -70,11 +70,13 @@ handoff: $(HANDOFF_LAYOUT)
 # shift file for each grade, and the tile one for both.
 	$(call handoff_sdc,xtc_top,$(HANDOFF_TOP),func,1000,1000,xtc_top_func)
 	$(call handoff_sdc,xtc_top,$(HANDOFF_TOP),shift,1000,4000,xtc_top_shift)
-	$(call handoff_sdc,xtc_top,$(HANDOFF_TOP),func,909,909,xtc_top_func_1100)
-	$(call handoff_sdc,xtc_top,$(HANDOFF_TOP),shift,909,4000,xtc_top_shift_1100)
 	$(call handoff_sdc,xtc_tile,$(HANDOFF_TILE),func,1000,1000,xtc_tile_func)
 	$(call handoff_sdc,xtc_tile,$(HANDOFF_TILE),shift,1000,4000,xtc_tile_shift)
+ifneq ($(filter $(GRADE_PERIOD_PS),$(CHECK_PERIODS_PS)),)
+	$(call handoff_sdc,xtc_top,$(HANDOFF_TOP),func,909,909,xtc_top_func_1100)
+	$(call handoff_sdc,xtc_top,$(HANDOFF_TOP),shift,909,4000,xtc_top_shift_1100)
 	$(call handoff_sdc,xtc_tile,$(HANDOFF_TILE),func,909,909,xtc_tile_func_1100)
+endif
 
 # abstract, checked against the routed top's pins, supply straps and ports
 	$(HANDOFF_TOP) LEF=$(HANDOFF)/xtc_top.lef $(HANDOFF_ROUTER) flow/xtc_top/abstract.tcl \

@@ -1,4 +1,4 @@
-HIER_FLAT_BUILD := build/hier_flat
+HIER_FLAT_BUILD := build/hier_flat$(OUTLINE_SUFFIX)
 HIER_FLAT_THREADS := 4
 HIER_FLAT_TOP_SDC := constraints/xtc_top_func.sdc
 HIER_FLAT_TILE_SDC := constraints/xtc_tile_func.sdc

@@ -2,14 +2,14 @@
 # POWER_RUN names the run in the text (make power-tables POWER_RUN=base-so-1).
 # The folders can point at an experiment's sign-off run and layout.
 POWER_RUN ?=
-POWER_TILE_SIGNOFF ?= build/signoff/xtc_tile
-POWER_TOP_SIGNOFF ?= build/signoff/xtc_top
-POWER_TILE_LAYOUT ?= build/xtc_tile
-POWER_TOP_LAYOUT ?= build/xtc_top
+POWER_TILE_SIGNOFF ?= build/signoff/xtc_tile$(OUTLINE_SUFFIX)
+POWER_TOP_SIGNOFF ?= build/signoff/xtc_top$(OUTLINE_SUFFIX)
+POWER_TILE_LAYOUT ?= $(TILE_BUILD)
+POWER_TOP_LAYOUT ?= $(TOP_BUILD)
 POWER_TILE_NETLIST ?= $(POWER_TILE_LAYOUT)/orfs/results/asap7/xtc_tile/base/6_final.v
 POWER_TOP_NETLIST ?= $(POWER_TOP_LAYOUT)/orfs/results/asap7/xtc_top/base/6_final.v
-POWER_TILE_DOC ?= doc/power_tile.rst
-POWER_TOP_DOC ?= doc/power_top.rst
+POWER_TILE_DOC ?= doc/power_tile$(OUTLINE_SUFFIX).rst
+POWER_TOP_DOC ?= doc/power_top$(OUTLINE_SUFFIX).rst
 
 .PHONY: power-tables power-table-tile power-table-top
 power-tables: power-table-tile power-table-top

@@ -1,4 +1,4 @@
-STAGE_BUILD := build/stages
+STAGE_BUILD := build/stages$(OUTLINE_SUFFIX)
 STAGE_THREADS := 4
 
 # The routed top comes from its flow, unless the command line empties this to
@@ -30,5 +30,9 @@ top-stage-slack: $(STAGE_LAYOUT)
 # the integration notes carry the tables of a sign-off run, one for each grade
 .PHONY: doc-stage-slack
 doc-stage-slack: top-stage-slack
+ifeq ($(OUTLINE),square)
 	cp $(STAGE_BUILD)/1000/stage_slack.rst doc/stage_slack.rst
 	cp $(STAGE_BUILD)/909/stage_slack.rst doc/stage_slack_1100.rst
+else
+	cp $(STAGE_BUILD)/1000/stage_slack.rst doc/stage_slack_$(OUTLINE).rst
+endif

@@ -1,4 +1,8 @@
-TILE_BUILD := build/xtc_tile
+# Synthesis does not depend on the outline, so both outlines take the tile's
+# one synthesized netlist from build/xtc_tile; the layout builds in the
+# outline's folder.
+TILE_SYNTH_BUILD := build/xtc_tile
+TILE_BUILD := build/xtc_tile$(OUTLINE_SUFFIX)
 TILE_THREADS := 8
 TILE_CONFIG := flow/xtc_tile/config.mk
 TILE_RESULTS := $(TILE_BUILD)/orfs/results/asap7/xtc_tile/base
@@ -17,7 +21,7 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(abspath $(TILE_BUILD)/orfs) \
 	NUM_CORES=$(TILE_THREADS) \
 	"DONT_USE_CELLS=$(TILE_DONT_USE)" \
-	SYNTH_NETLIST_FILES=$(abspath $(TILE_BUILD)/synth/synth.v) \
+	SYNTH_NETLIST_FILES=$(abspath $(TILE_SYNTH_BUILD)/synth/synth.v) \
 	POWER_VCD=$(abspath $(TILE_POWER_VCD)) \
 	TILE_OUTLINE=$(abspath $(TILE_BUILD)/floorplan/xtc_tile.mk)
 
@@ -34,8 +38,8 @@ endef
 # it is redone when their content changes and never for a new date alone.
 tile_hash = $(shell { echo '$(1)'; cat $(2); } | sha256sum | cut -c1-16)
 
-TILE_SYNTH := $(TILE_BUILD)/stamps/synth.$(call tile_hash,$(TILE_SYNTH_FLAVOURS) $(FLOW_PERIOD_PS),$(TILE_RTL) constraints/xtc_tile.sdc $(SYNTH_SCRIPT))
-TILE_FLOORPLAN := $(TILE_BUILD)/stamps/floorplan.$(call tile_hash,$(TILE_SYNTH) $(TILE_DONT_USE),$(TILE_CONFIG) scripts/floorplan.py flow/xtc_tile/pdn.tcl flow/xtc_tile/straps.tcl flow/common/scan_swap.tcl)
+TILE_SYNTH := $(TILE_SYNTH_BUILD)/stamps/synth.$(call tile_hash,$(TILE_SYNTH_FLAVOURS) $(FLOW_PERIOD_PS),$(TILE_RTL) constraints/xtc_tile.sdc $(SYNTH_SCRIPT))
+TILE_FLOORPLAN := $(TILE_BUILD)/stamps/floorplan.$(call tile_hash,$(TILE_SYNTH) $(TILE_DONT_USE)$(if $(OUTLINE_SLOT), slot $(OUTLINE_SLOT)),$(TILE_CONFIG) scripts/floorplan.py flow/xtc_tile/pdn.tcl flow/xtc_tile/straps.tcl flow/common/scan_swap.tcl)
 # The workload's port activity follows from the sources that make it, so
 # those are hashed; the file itself is made before placement.
 TILE_POWER_VCD ?= $(POWER_VCD_TILE)
@@ -43,7 +47,7 @@ TILE_POWER_KEY := $(if $(TILE_POWER_VCD),$(BENCH_DESIGN) $(BENCH_FILES) tests/po
 TILE_PLACE := $(TILE_BUILD)/stamps/place.$(call tile_hash,$(TILE_FLOORPLAN) $(TILE_POWER_VCD),flow/common/scan_stitch.tcl flow/xtc_tile/write_def.tcl $(TILE_POWER_KEY))
 TILE_CTS := $(TILE_BUILD)/stamps/cts.$(call tile_hash,$(TILE_PLACE),flow/xtc_tile/post_cts.tcl)
 TILE_ROUTE := $(TILE_BUILD)/stamps/route.$(call tile_hash,$(TILE_CTS),$(TILE_CONFIG))
-TILE_ECO := $(TILE_BUILD)/stamps/eco.$(call tile_hash,$(TILE_ROUTE) $(GRADE_PERIOD_PS) $(TILE_ECO_DONT_USE),flow/common/grade_eco.tcl flow/common/clock_cells.tcl flow/xtc_top/libraries.tcl constraints/xtc_tile.sdc)
+TILE_ECO := $(TILE_BUILD)/stamps/eco.$(call tile_hash,$(TILE_ROUTE) $(ECO_PERIOD_PS) $(TILE_ECO_DONT_USE),flow/common/grade_eco.tcl flow/common/clock_cells.tcl flow/xtc_top/libraries.tcl constraints/xtc_tile.sdc)
 TILE_FINAL := $(TILE_BUILD)/stamps/final.$(call tile_hash,$(TILE_ECO),$(TILE_CONFIG))
 TILE_PLACE_REPORT := $(TILE_BUILD)/stamps/place_report.$(call tile_hash,$(TILE_PLACE),flow/xtc_tile/report_place.tcl)
 TILE_CTS_REPORT := $(TILE_BUILD)/stamps/cts_report.$(call tile_hash,$(TILE_CTS),flow/xtc_tile/report_place.tcl)
@@ -60,20 +64,23 @@ tile-final: $(TILE_FINAL)
 tile-views: $(TILE_VIEWS_STAMP)
 
 $(TILE_SYNTH):
-	rm -rf $(TILE_BUILD)/synth $(TILE_BUILD)/stamps/synth.*
-	mkdir -p $(TILE_BUILD)/synth $(TILE_BUILD)/stamps $(TILE_RESULTS)
+	rm -rf $(TILE_SYNTH_BUILD)/synth $(TILE_SYNTH_BUILD)/stamps/synth.*
+	mkdir -p $(TILE_SYNTH_BUILD)/synth $(TILE_SYNTH_BUILD)/stamps
 	NUM_CORES=$(TILE_THREADS) ASAP7_USE_VT="$(TILE_SYNTH_FLAVOURS)" RTL_FILES="$(TILE_RTL)" \
-	  $(SYNTH) $(SYNTH_SCRIPT) xtc_tile constraints/xtc_tile.sdc $(TILE_BUILD)/synth \
-	  > $(TILE_BUILD)/synth/synth.log 2>&1 || { tail -20 $(TILE_BUILD)/synth/synth.log; exit 1; }
-	grep -E "cells|registers|area|slack" $(TILE_BUILD)/synth/synth.log | tail -8
-	cp $(TILE_BUILD)/synth/synth.v $(TILE_RESULTS)/1_2_yosys.v
-	cp constraints/xtc_tile.sdc $(TILE_RESULTS)/1_2_yosys.sdc
-	$(TILE_ORFS) do-1_synth
+	  $(SYNTH) $(SYNTH_SCRIPT) xtc_tile constraints/xtc_tile.sdc $(TILE_SYNTH_BUILD)/synth \
+	  > $(TILE_SYNTH_BUILD)/synth/synth.log 2>&1 || { tail -20 $(TILE_SYNTH_BUILD)/synth/synth.log; exit 1; }
+	grep -E "cells|registers|area|slack" $(TILE_SYNTH_BUILD)/synth/synth.log | tail -8
 	touch $@
 
+# the outline's flow starts from the synthesized netlist
 $(TILE_FLOORPLAN): $(TILE_SYNTH)
 	rm -f $(TILE_BUILD)/stamps/floorplan.*
-	python3 scripts/floorplan.py --tile-netlist $(TILE_BUILD)/synth/synth.v --out $(TILE_BUILD)/floorplan
+	mkdir -p $(TILE_BUILD)/stamps $(TILE_RESULTS)
+	cp $(TILE_SYNTH_BUILD)/synth/synth.v $(TILE_RESULTS)/1_2_yosys.v
+	cp constraints/xtc_tile.sdc $(TILE_RESULTS)/1_2_yosys.sdc
+	$(TILE_ORFS) do-1_synth
+	python3 scripts/floorplan.py --tile-netlist $(TILE_SYNTH_BUILD)/synth/synth.v $(if $(OUTLINE_SLOT),--slot $(OUTLINE_SLOT)) \
+	  --out $(TILE_BUILD)/floorplan
 	$(TILE_ORFS) do-floorplan
 	touch $@
 
@@ -113,7 +120,7 @@ $(TILE_ECO): $(TILE_ROUTE)
 	rm -f $(TILE_BUILD)/stamps/eco.*
 	mkdir -p $(TILE_BUILD)/eco
 	DB_IN=$(TILE_RESULTS)/5_route_drt.odb DB_OUT=$(TILE_RESULTS)/5_route.odb ECO_DIR=$(TILE_BUILD)/eco \
-	  GRADE_PERIOD_PS=$(GRADE_PERIOD_PS) GRADE_SETUP_MARGIN=10 GRADE_RECOVER_SLACK=20 SDC=constraints/xtc_tile.sdc CORNERS="slow fast" \
+	  GRADE_PERIOD_PS=$(ECO_PERIOD_PS) GRADE_SETUP_MARGIN=10 GRADE_RECOVER_SLACK=20 SDC=constraints/xtc_tile.sdc CORNERS="slow fast" \
 	  ASAP7_USE_VT="$(TILE_FLAVOURS)" DONT_USE_CELLS="$(TILE_ECO_DONT_USE)" \
 	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	  $(ROUTER) -threads $(TILE_THREADS) -exit -no_init flow/common/grade_eco.tcl > $(TILE_BUILD)/eco/grade.log 2>&1 \
@@ -152,10 +159,13 @@ ci-tile: $(TILE_PLACE_REPORT)
 tile-equiv: $(TILE_PLACE)
 	DB=$(TILE_RESULTS)/3_place.odb NETLIST=$(TILE_BUILD)/placed_functional.v \
 	  $(ROUTER) -exit -no_init flow/xtc_tile/write_netlist.tcl > $(TILE_BUILD)/write_netlist.log 2>&1
-	NUM_CORES=$(TILE_THREADS) ASAP7_USE_VT="$(TILE_FLAVOURS)" EQUIV_HINTS=$(TILE_BUILD)/synth/stages \
+	NUM_CORES=$(TILE_THREADS) ASAP7_USE_VT="$(TILE_FLAVOURS)" EQUIV_HINTS=$(TILE_SYNTH_BUILD)/synth/stages \
 	  $(EQUIV) xtc_tile $(TILE_BUILD)/placed_functional.v $(TILE_BUILD)/equivalence $(TILE_RTL)
 
+# every level of the outline that this layout serves
 tile-early: $(TILE_PLACE)
-	signoff run signoff/xtc_tile.toml --early $(TILE_BUILD)/placed.def --out build/signoff/xtc_tile-early
+	for level in $(OUTLINE_TILE_LEVELS); do \
+	  signoff run signoff/$$level.toml --early $(TILE_BUILD)/placed.def --out build/signoff/$$level-early || exit 1; \
+	done
 
 CI_TARGETS += ci-tile tile-equiv tile-early

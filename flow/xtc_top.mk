@@ -1,4 +1,4 @@
-TOP_BUILD := build/xtc_top
+TOP_BUILD := build/xtc_top$(OUTLINE_SUFFIX)
 TOP_THREADS := 4
 TOP_CONFIG := flow/xtc_top/config.mk
 TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/xtc_top/base
@@ -7,7 +7,7 @@ TOP_FLAVOURS := $(shell sed -n 's/^export FINAL_VT *= *//p' $(TOP_CONFIG))
 TOP_SYNTH_FLAVOURS := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(TOP_CONFIG))
 
 # the hardened tile's views, from the tile's flow
-TILE_VIEWS ?= build/xtc_tile/views
+TILE_VIEWS ?= $(TILE_BUILD)/views
 TILE_LEF ?= $(TILE_VIEWS)/xtc_tile.lef
 TILE_LIB_SLOW ?= $(TILE_VIEWS)/xtc_tile_slow.lib
 TILE_LIB_FAST ?= $(TILE_VIEWS)/xtc_tile_fast.lib
@@ -46,7 +46,7 @@ top_hash = $(shell { echo '$(1)'; cat $(2); } | sha256sum | cut -c1-16)
 
 # The tile's own views are named by the tile's last stamp, which make knows
 # before it builds them; views from elsewhere are hashed as files.
-ifeq ($(TILE_VIEWS),build/xtc_tile/views)
+ifeq ($(TILE_VIEWS),$(TILE_BUILD)/views)
 TOP_TILE_KEY := $(notdir $(TILE_VIEWS_STAMP))
 TOP_TILE_FILES :=
 else
@@ -55,7 +55,7 @@ TOP_TILE_FILES := $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TILE_LEF) $(TILE_GDS)
 endif
 
 TOP_SYNTH := $(TOP_BUILD)/stamps/synth.$(call top_hash,$(TOP_SYNTH_FLAVOURS) $(FLOW_PERIOD_PS) $(TOP_TILE_KEY),$(TOP_RTL) constraints/xtc_top.sdc $(SYNTH_SCRIPT) $(TOP_TILE_FILES))
-TOP_FLOORPLAN := $(TOP_BUILD)/stamps/floorplan.$(call top_hash,$(TOP_SYNTH) $(TOP_DONT_USE),scripts/floorplan.py $(TOP_CONFIG) flow/xtc_top/macros.tcl flow/xtc_top/regions.tcl flow/xtc_top/pdn.tcl flow/xtc_top/pdn_cleanup.tcl flow/xtc_top/wire_rc.tcl flow/common/scan_swap.tcl)
+TOP_FLOORPLAN := $(TOP_BUILD)/stamps/floorplan.$(call top_hash,$(TOP_SYNTH) $(TOP_DONT_USE)$(if $(OUTLINE_SLOT), slot $(OUTLINE_SLOT)),scripts/floorplan.py $(TOP_CONFIG) flow/xtc_top/macros.tcl flow/xtc_top/regions.tcl flow/xtc_top/pdn.tcl flow/xtc_top/pdn_cleanup.tcl flow/xtc_top/wire_rc.tcl flow/common/scan_swap.tcl)
 # The workload's port activity follows from the sources that make it, so
 # those are hashed; the file itself is made before placement.
 TOP_POWER_VCD ?= $(POWER_VCD_TOP)
@@ -63,7 +63,7 @@ TOP_POWER_KEY := $(if $(TOP_POWER_VCD),$(BENCH_DESIGN) $(BENCH_FILES) tests/powe
 TOP_PLACE := $(TOP_BUILD)/stamps/place.$(call top_hash,$(TOP_FLOORPLAN) $(TOP_POWER_VCD),flow/common/scan_stitch.tcl flow/xtc_top/port_buffers.tcl flow/xtc_top/report_place.tcl flow/xtc_top/image.tcl $(TOP_POWER_KEY))
 TOP_CTS := $(TOP_BUILD)/stamps/cts.$(call top_hash,$(TOP_PLACE),flow/xtc_top/clock_tree.tcl flow/xtc_top/clock_balance.tcl flow/xtc_top/post_cts.tcl)
 TOP_ROUTE := $(TOP_BUILD)/stamps/route.$(call top_hash,$(TOP_CTS),$(TOP_CONFIG) flow/xtc_top/global_route.tcl)
-TOP_ECO := $(TOP_BUILD)/stamps/eco.$(call top_hash,$(TOP_ROUTE) $(GRADE_PERIOD_PS) $(TOP_ECO_DONT_USE),flow/xtc_top/eco.tcl flow/xtc_top/libraries.tcl flow/common/grade_eco.tcl flow/common/clock_cells.tcl constraints/xtc_top.sdc)
+TOP_ECO := $(TOP_BUILD)/stamps/eco.$(call top_hash,$(TOP_ROUTE) $(ECO_PERIOD_PS) $(TOP_ECO_DONT_USE),flow/xtc_top/eco.tcl flow/xtc_top/libraries.tcl flow/common/grade_eco.tcl flow/common/clock_cells.tcl constraints/xtc_top.sdc)
 TOP_FINAL := $(TOP_BUILD)/stamps/final.$(call top_hash,$(TOP_ECO),flow/xtc_top/final.tcl)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-early top-check-floorplan top-check-sources
@@ -75,7 +75,7 @@ top-route: $(TOP_ROUTE)
 top-final: $(TOP_FINAL)
 
 # the tile's views come from its own flow unless another folder is named
-ifeq ($(TILE_VIEWS),build/xtc_tile/views)
+ifeq ($(TILE_VIEWS),$(TILE_BUILD)/views)
 $(TOP_SYNTH): | $(TILE_VIEWS_STAMP)
 endif
 
@@ -95,7 +95,7 @@ $(TOP_SYNTH):
 $(TOP_FLOORPLAN): $(TOP_SYNTH)
 	rm -f $(TOP_BUILD)/stamps/floorplan.*
 	python3 scripts/floorplan.py --tile-lef $(TILE_LEF) --top-netlist $(TOP_BUILD)/synth/synth.v \
-	  --out $(TOP_BUILD)/floorplan
+	  $(if $(OUTLINE_SLOT),--slot $(OUTLINE_SLOT)) --out $(TOP_BUILD)/floorplan
 	$(TOP_ORFS) do-floorplan
 	touch $@
 
@@ -109,16 +109,21 @@ $(TOP_PLACE): $(TOP_FLOORPLAN) | $(TOP_POWER_VCD)
 	  openroad -no_init -exit flow/xtc_top/image.tcl > $(TOP_BUILD)/image.log 2>&1
 	touch $@
 
+# every level of the outline that this layout serves
 top-early: $(TOP_PLACE)
-	signoff run signoff/xtc_top.toml --early $(TOP_BUILD)/placed.def --out build/signoff/xtc_top-early
+	for level in $(OUTLINE_TOP_LEVELS); do \
+	  signoff run signoff/$$level.toml --early $(TOP_BUILD)/placed.def --out build/signoff/$$level-early || exit 1; \
+	done
 
 # the sign-off's IR feed points must be the floorplan's bumps
+TOP_FEEDS := signoff/parts/xtc_top$(OUTLINE_SUFFIX)_feeds.toml
 top-check-sources: $(TOP_FLOORPLAN)
-	python3 scripts/power_sources.py --floorplan $(TOP_BUILD)/floorplan/floorplan.json --config signoff/parts/xtc_top.toml
+	python3 scripts/power_sources.py --floorplan $(TOP_BUILD)/floorplan/floorplan.json --config $(TOP_FEEDS)
 
 top-check-floorplan: $(TOP_PLACE)
 	python3 scripts/check_floorplan.py --top-def $(TOP_BUILD)/placed.def --tile-lef $(TILE_LEF) \
-	  --tile-def build/xtc_tile/placed.def --tile-netlist build/xtc_tile/synth/synth.v
+	  --top-floorplan $(TOP_BUILD)/floorplan/xtc_top.mk $(if $(OUTLINE_SLOT),--slot $(OUTLINE_SLOT)) \
+	  --tile-def $(TILE_BUILD)/placed.def --tile-netlist $(TILE_SYNTH_BUILD)/synth/synth.v
 
 $(TOP_CTS): $(TOP_PLACE)
 	rm -f $(TOP_BUILD)/stamps/cts.*
@@ -141,14 +146,14 @@ $(TOP_ECO): $(TOP_ROUTE)
 	rm -f $(TOP_BUILD)/stamps/eco.*
 	mkdir -p $(TOP_BUILD)/eco
 	DB_IN=$(TOP_RESULTS)/5_route_drt.odb DB_OUT=$(TOP_RESULTS)/5_route_grade.odb ECO_DIR=$(TOP_BUILD)/eco \
-	  GRADE_PERIOD_PS=$(GRADE_PERIOD_PS) GRADE_SETUP_MARGIN=15 GRADE_RECOVER_SLACK=20 SDC=constraints/xtc_top.sdc CORNERS="slow fast" \
+	  GRADE_PERIOD_PS=$(ECO_PERIOD_PS) GRADE_SETUP_MARGIN=15 GRADE_RECOVER_SLACK=20 SDC=constraints/xtc_top.sdc CORNERS="slow fast" \
 	  ASAP7_USE_VT="$(TOP_FLAVOURS)" DONT_USE_CELLS="$(TOP_ECO_DONT_USE)" TILE_VIEWS=$(TILE_VIEWS) \
 	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	  $(ROUTER) -threads $(TOP_THREADS) -exit -no_init flow/common/grade_eco.tcl > $(TOP_BUILD)/eco/grade.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/eco/grade.log; exit 1; }
 	grep -E "^(before|after|cells swapped|LVT cells)" $(TOP_BUILD)/eco/grade.log
 	DB_IN=$(TOP_RESULTS)/5_route_grade.odb DB_OUT=$(TOP_RESULTS)/5_route.odb ECO_DIR=$(TOP_BUILD)/eco \
-	  CLK_PERIOD_PS=$(GRADE_PERIOD_PS) DONT_USE_CELLS="$(TOP_DONT_USE) *_ASAP7_75t_SL" \
+	  CLK_PERIOD_PS=$(ECO_PERIOD_PS) DONT_USE_CELLS="$(TOP_DONT_USE) *_ASAP7_75t_SL" \
 	  ECO_HOLD_MARGIN=10 SDC=constraints/xtc_top.sdc CORNERS="slow fast" ASAP7_USE_VT="$(TOP_FLAVOURS)" \
 	  TILE_VIEWS=$(TILE_VIEWS) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
 	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules FILL_CELLS="$(TOP_FILL_CELLS)" \

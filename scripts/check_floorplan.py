@@ -96,6 +96,8 @@ def main():
     parser.add_argument("--tile-config", default="flow/xtc_tile/config.mk")
     parser.add_argument("--tile-def", help="the tile from its floorplan on, for its starting utilization")
     parser.add_argument("--tile-netlist", help="the tile's synthesized netlist, for its starting utilization")
+    parser.add_argument("--slot", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="the outline's slot in um, which the die must fit")
     parser.add_argument("--platform", default=floorplan.PLATFORM)
     args = parser.parse_args()
 
@@ -113,6 +115,9 @@ def main():
     aspect = max(width, height) / min(width, height)
     check(aspect <= floorplan.MAX_ASPECT, "die %.2f x %.2f um, aspect %.3f, at most %.1f"
           % (width, height, aspect, floorplan.MAX_ASPECT))
+    if args.slot:
+        check(width <= args.slot[0] + 1e-6 and height <= args.slot[1] + 1e-6,
+              "die %.3f x %.3f um within the slot of %.3f x %.3f um" % (width, height, args.slot[0], args.slot[1]))
 
     # tiles: count, orientation, array and channels
     tiles = [c for c in top.components if c["master"] == tile.name]

@@ -326,11 +326,19 @@ def write_make(path, width, height, core, pins, extra=()):
             make.write("export %s = %s\n" % (name, value))
 
 
+def least_strips(library):
+    """Channel widths and the least strip depths, which hold rows for repeaters between the halos."""
+    channel_y = snap_up(2 * HALO_Y + 2 * library.row_height(), GRID_Y)
+    least_y = snap_up(channel_y - HALO_Y, GRID_Y)
+    return {"channel_y": channel_y, "south": least_y, "north": least_y}
+
+
 class Tile:
     """The tile's outline and pins, sized from its netlist or read from its abstract."""
 
-    def __init__(self, library, netlist_path=None, lef_path=None):
+    def __init__(self, library, netlist_path=None, lef_path=None, slot=None):
         self.library = library
+        self.slot = slot
         self.cells = None
         self.pins = []
         if netlist_path:
@@ -346,7 +354,10 @@ class Tile:
             self.read_lef(lef_path)
             self.source = os.path.relpath(lef_path)
         else:
-            self.size()
+            if slot:
+                self.size_for_slot(slot)
+            else:
+                self.size()
             if netlist_path:
                 names = list(bit_names(self.ports))
                 self.pins = place_pins(library, names, TILE_SIDES, self.width, self.height,
@@ -373,6 +384,29 @@ class Tile:
         self.height = round(core_height + 2 * TILE_MARGIN, 4)
         self.core = (TILE_MARGIN, TILE_MARGIN, round(TILE_MARGIN + core_width, 4), round(TILE_MARGIN + core_height, 4))
 
+    def size_for_slot(self, slot):
+        """The tallest core on the tile steps whose four rows fit the slot, at 60% utilization.
+
+        Rows of tiles, the channels between them and a south and north strip of
+        the least depth must fit the slot's height; the north strip's real depth
+        follows from the top's netlist, and the top's outline is held to the
+        slot again once that is known. Of the two widths on the tile steps
+        around 60%, the one whose utilization is nearer is taken, and never one
+        more than half a point above it.
+        """
+        _, slot_height = slot
+        least = least_strips(self.library)
+        room = (slot_height - 2 * TOP_MARGIN_Y - least["south"] - least["north"] - (ROWS - 1) * least["channel_y"]) / ROWS
+        core_height = snap_down(room - 2 * TILE_MARGIN, TILE_STEP_Y)
+        core = self.placed_area / TILE_UTILIZATION
+        widths = {snap_down(core / core_height, TILE_STEP_X), snap_up(core / core_height, TILE_STEP_X)}
+        shapes = [(self.placed_area / (width * core_height), width) for width in sorted(widths)]
+        shapes = [shape for shape in shapes if shape[0] <= TILE_UTILIZATION + 0.005]
+        self.utilization, core_width = min(shapes, key=lambda shape: abs(shape[0] - TILE_UTILIZATION))
+        self.width = round(core_width + 2 * TILE_MARGIN, 4)
+        self.height = round(core_height + 2 * TILE_MARGIN, 4)
+        self.core = (TILE_MARGIN, TILE_MARGIN, round(TILE_MARGIN + core_width, 4), round(TILE_MARGIN + core_height, 4))
+
     def read_lef(self, path):
         text = open(path).read()
         match = re.search(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M)
@@ -395,9 +429,10 @@ class Tile:
 
 
 class Top:
-    def __init__(self, library, tile, netlist_path, channel):
+    def __init__(self, library, tile, netlist_path, channel, slot=None):
         self.library = library
         self.tile = tile
+        self.slot = slot
         netlist = Netlist(netlist_path)
         self.name = netlist.top
         module = netlist.module()
@@ -445,14 +480,37 @@ class Top:
         length = ROWS * self.tile.height
         rows = max([widest + 2 * tap, STRAP_PITCH] + [self.need("column%d" % c, length) for c in range(1, COLUMNS)])
         self.channel_x = snap_up(forced or 2 * HALO_X + rows, GRID_X)
-        self.channel_y = snap_up(forced or 2 * HALO_Y + 2 * library.row_height(), GRID_Y)
+        self.channel_y = snap_up(forced or least_strips(library)["channel_y"], GRID_Y)
+        narrowest = self.channel_x
         while abs(math.remainder(self.tile.width + self.channel_x, STRAP_PITCH)) > 1e-6:
             self.channel_x = round(self.channel_x + GRID_X, 4)
+        # In a slot the columns repeat with the M5 straps only where the
+        # wider channels still fit its width; otherwise the channels stay at
+        # the narrowest, and each holds its own VDD and VSS strap because
+        # its rows are wider than the strap pitch and a strap (plan_power).
+        self.straps_repeat = True
+        if self.slot and self.channel_x != narrowest:
+            if self.least_width(self.channel_x) > self.slot[0] + 1e-6:
+                self.channel_x = narrowest
+                self.straps_repeat = False
         if forced:
             self.channel_reason = "set to %.3f um" % forced
-        else:
+        elif self.straps_repeat:
             self.channel_reason = ("halos of %.3f and %.3f um around rows for a %.3f um cell and two taps, "
                                    "columns repeating with the M5 straps" % (HALO_X, HALO_Y, widest))
+        else:
+            self.channel_reason = ("halos of %.3f and %.3f um around rows for a %.3f um cell and two taps; "
+                                   "columns repeating with the M5 straps would break the slot's width"
+                                   % (HALO_X, HALO_Y, widest))
+
+    def least_width(self, channel_x):
+        """Die width with the given channels and the strips that the netlist needs."""
+        tile = self.tile
+        array_height = ROWS * tile.height + (ROWS - 1) * self.channel_y
+        column0 = channel_x - 2 * HALO_X
+        west = snap_up(max(channel_x - HALO_X, self.need("west", array_height) + column0 + HALO_X), GRID_X)
+        east = snap_up(max(channel_x - HALO_X, self.need("east", array_height) + HALO_X), GRID_X)
+        return 2 * TOP_MARGIN_X + west + east + COLUMNS * tile.width + (COLUMNS - 1) * channel_x
 
     def size_strips(self):
         tile = self.tile
@@ -498,6 +556,15 @@ class Top:
         channel_rows = self.column_x[1] - self.channel_x + HALO_X
         self.strap_offset = round((channel_rows + STRAP_INSET - self.core[0]) % STRAP_PITCH, 4)
         self.m9_offset = round((MESH_PITCH / 2 - self.core[0]) % MESH_PITCH, 4)
+        for column in range(1, COLUMNS):
+            low = self.column_x[column - 1] + self.tile.width + HALO_X
+            high = self.column_x[column] - HALO_X
+            for net, shift in (("VDD", 0.0), ("VSS", STRAP_PITCH / 2)):
+                first = self.core[0] + self.strap_offset + shift
+                starts = [first + STRAP_PITCH * math.ceil((low - first) / STRAP_PITCH - 1e-9) + STRAP_PITCH * k
+                          for k in range(3)]
+                if not any(low - 1e-6 <= start and start + STRAP_WIDTH <= high + 1e-6 for start in starts):
+                    sys.exit("no %s strap on M5 over the rows of channel %d (%.3f to %.3f um)" % (net, column, low, high))
 
         # M8 mesh, and a narrow pair over the rows of each channel
         tile = self.tile
@@ -763,6 +830,8 @@ def main():
     parser.add_argument("--tile-lef", help="abstract of the hardened tile, whose outline and pins the top then takes")
     parser.add_argument("--top-netlist", help="synthesized netlist of the top, the tile a black box")
     parser.add_argument("--channel", type=float, help="channel width in um, in place of the narrowest")
+    parser.add_argument("--slot", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="the die must fit this outline in um; the tile takes its height from it")
     parser.add_argument("--platform", default=PLATFORM)
     parser.add_argument("--out", default="build/xtc_top/floorplan")
     args = parser.parse_args()
@@ -770,7 +839,8 @@ def main():
         parser.error("give --tile-netlist or --tile-lef")
 
     library = Library(args.platform)
-    tile = Tile(library, args.tile_netlist, args.tile_lef)
+    slot = tuple(args.slot) if args.slot else None
+    tile = Tile(library, args.tile_netlist, args.tile_lef, slot)
     os.makedirs(args.out, exist_ok=True)
     out = os.path.abspath(args.out)
     record = {"tile": {"master": tile.name, "width": tile.width, "height": tile.height, "core": tile.core,
@@ -783,7 +853,7 @@ def main():
 
     top = None
     if args.top_netlist:
-        top = Top(library, tile, args.top_netlist, args.channel)
+        top = Top(library, tile, args.top_netlist, args.channel, slot)
         pins = top.pins()
         write_pins(os.path.join(out, "xtc_top_pins.tcl"), pins)
         write_make(os.path.join(out, "xtc_top.mk"), top.width, top.height, top.core,
@@ -805,6 +875,11 @@ def main():
     with open(os.path.join(out, "summary.txt"), "w") as handle:
         handle.write(text + "\n")
     print(text)
+    if slot:
+        print("slot                      %.3f x %.3f um" % slot)
+    if top and slot and (top.width > slot[0] + 1e-6 or top.height > slot[1] + 1e-6):
+        sys.exit("the die of %.3f x %.3f um does not fit the slot of %.3f x %.3f um"
+                 % (top.width, top.height, slot[0], slot[1]))
     if top and (top.aspect > MAX_ASPECT or max(top.channels) > MAX_CHANNEL):
         sys.exit("the floorplan breaks the outline ratio of %.1f or the channel width of %.0f um"
                  % (MAX_ASPECT, MAX_CHANNEL))

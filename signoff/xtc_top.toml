@@ -1,4 +1,4 @@
-include = ["signoff/xtc_top.limits.toml", "signoff/parts/xtc_top.toml"]
+include = ["signoff/xtc_top.limits.toml", "signoff/parts/xtc_top.toml", "signoff/parts/xtc_top_feeds.toml"]
 
 [[mode]]
 name = "func"

@@ -1,0 +1,15 @@
+include = ["signoff/xtc_tile_wide.limits.toml", "signoff/parts/xtc_tile.toml"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xtc_tile_func.sdc"]
+vars = { CLK_PERIOD_PS = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xtc_tile_shift.sdc"]
+vars = { CLK_PERIOD_PS = "1000" }
+
+# the wide outline's layout, from make's wide-* targets
+[vars]
+layout = "build/xtc_tile_wide"

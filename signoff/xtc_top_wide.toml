@@ -1,0 +1,24 @@
+include = ["signoff/xtc_top_wide.limits.toml", "signoff/parts/xtc_top.toml", "signoff/parts/xtc_top_wide_feeds.toml"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xtc_top_func.sdc"]
+vars = { CLK_PERIOD_PS = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xtc_top_shift.sdc"]
+vars = { CLK_PERIOD_PS = "1000" }
+
+# the tile's views; its power is that of its own sign-off at the same period
+[[macro]]
+name = "xtc_tile"
+lef = "$tile_views/xtc_tile.lef"
+gds = "$tile_views/xtc_tile.gds"
+lib = { slow = "$tile_views/xtc_tile_slow.lib", typical = "$tile_views/xtc_tile_typical.lib", fast = "$tile_views/xtc_tile_fast.lib" }
+report = "build/signoff/xtc_tile_wide/report.json"
+
+# the wide outline's layouts, from make's wide-* targets
+[vars]
+layout = "build/xtc_top_wide"
+tile_views = "build/xtc_tile_wide/views"
