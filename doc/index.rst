@@ -10,6 +10,7 @@ XTC canceller
    design_review
    power
    speed_grade
+   wide_outline
    power_tile
    power_top
    eco

@@ -613,6 +613,119 @@ neighbours' retiming flops. The budget is shared as follows.
      - 250 ps
      - 60 ps
 
+Outline of the wide derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds a derivative for a landscape slot of 312.0 um by 240.0 um
+(width by height), signed off at 1.0 GHz under ``xtc_tile_wide`` and
+``xtc_top_wide``. Its edges face the same blocks as the release's: ADC
+samples and symbols on the west, cancelled samples and error signs on the
+east, AHB-Lite on the north, ``clk`` at the west end of the south edge. The
+tiles stay a 4x4 array placed R0 with tile *t* = 4v + a. The floorplan
+generator takes the slot as an input (``flow/outline/wide.mk``) and derives
+the outline below from the tile's synthesized netlist (2,035.7 um2 of
+placed cells with scan flops, the same netlist as the release's tile) and
+the top's. The document Wide outline gives the plan, the review and the
+attempts.
+
+The tile takes the tallest core on its steps (2.160 um in y, eight rows;
+0.432 um in x) whose four rows fit the slot with the least channels and
+strips, and the width whose utilization is nearest 60%:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - figure
+     - derivation
+     - value
+   * - room for a tile's height
+     - (240.0 - 2 x 2.160 margins - 4.320 south - 4.320 north - 3 x
+       4.320 channels) / 4
+     - 53.520 um
+   * - tile core height
+     - 53.520 - 2 x 1.080 margins = 51.360, down to 23 steps of 2.160
+     - 49.680 um
+   * - tile core width
+     - 2,035.7 / 0.60 / 49.680 = 68.293; 158 steps of 0.432 (60.03%)
+       are nearer 60% than 159 (59.65%)
+     - 68.256 um
+   * - tile outline
+     - core + 2 x 1.080
+     - 70.416 x 51.840 um
+   * - tile area
+     - 70.416 x 51.840 (the square tile: 3,657.8 um2; goal 3,658 um2)
+     - 3,650.4 um2
+   * - starting utilization
+     - 2,035.7 / (68.256 x 49.680)
+     - 60.0%
+
+Tile pins keep their edges and layers: 15 symbol and sign pins on the west
+edge (M4, 1.968 um apart between 12.2 and 39.7 um), 45 error-sign and
+partial-sum pins on the east edge (M4, at least 1.056 um apart, against
+1.248 um in the square tile), 39 configuration pins on the north edge (M5,
+at least 1.680 um apart), and ``clk``, ``rst``, the scan ports and
+``test_mode`` at the middle of the south edge (M5). The tile's grid is the
+release's: M5 straps every 5.4 um, 51.84 um long, and M4 straps added
+after the grid. Its six scan chains are stitched by location over the same
+1,468 scan flops (244 or 245 each in the release's tile).
+
+The top around it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - figure
+     - derivation
+     - value
+   * - channels between columns
+     - halos of 0.864 um around 2.160 um of rows (one M5 strap pitch);
+       columns repeating with the straps would need 5.184 um channels and
+       a die of 315.360 um, 3.4 um wider than the slot
+     - 3.888 um
+   * - channels between rows
+     - halos of 1.080 um around two rows, as in the release
+     - 4.320 um
+   * - strips
+     - sized from their cells by the release's rule: west 6.048, east
+       8.208, north 10.800, south 4.320 um
+     -
+   * - array span
+     - 4 x 70.416 + 3 x 3.888 wide, 4 x 51.840 + 3 x 4.320 high
+     - 293.328 x 220.320 um
+   * - die width
+     - 1.296 + 6.048 + 293.328 + 8.208 + 1.296
+     - 310.176 um
+   * - die height
+     - 2.160 + 4.320 + 220.320 + 10.800 + 2.160
+     - 239.760 um
+   * - die area
+     - width x height (goal 74,880 um2, the slot)
+     - 74,367.8 um2
+   * - aspect ratio
+     - width / height (at most 1.3)
+     - 1.294
+
+Top pins keep the release's edges: 114 on the west (M4, at least 1.776 um
+apart, each pair's pins facing its row), 106 on the east (M4, at least
+1.920 um apart), 88 on the north (M5, 0.480 um apart at the middle) and 220
+on the south (M5), with ``clk`` at x = 4.332 um.
+
+The power grid is the release's, placed by the generator: M5 straps 0.12
+um wide in pairs every 2.160 um, now at an offset that puts a whole VDD
+and a whole VSS strap over the 2.160 um of rows of every channel (the
+generator checks each channel, since the columns no longer repeat with the
+strap pitch); M8 straps of 1.0 um every 9.360 um (six pairs a row pitch of
+56.160 um) with the 0.48 um pair over the rows of each row channel and of
+the south strip; M9 straps of 1.6 um with the nets alternating every 5 um.
+The bumps stand on the release's grids, 50 um apart a net and the nets 25 um
+apart, 30 a net within the core: VDD at x = 10 to 260 um and y = 35 to 235
+um, VSS at x = 35 to 285 um and y = 10 to 210 um, each feeding its M9 strap
+along a 16 um pad. The top's 12 scan chains (11 in ``clk``, one in
+``hclk``) are stitched by location in the strips and channels, and the
+tiles' 96 pass through the tiles as in the release.
+
 Power
 -----
 
