@@ -9,3 +9,7 @@ vars = { CLK_PERIOD_PS = "1000" }
 name = "shift"
 sdc = ["constraints/xtc_tile_shift.sdc"]
 vars = { CLK_PERIOD_PS = "1000" }
+
+# the layout's build folder; an experiment names its own with -D layout=...
+[vars]
+layout = "build/xtc_tile"

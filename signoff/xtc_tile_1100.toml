@@ -13,3 +13,7 @@ vars = { CLK_PERIOD_PS = "909" }
 # the bench runs the workload at the signed-off period
 [power]
 workload = "test=workload +period_ns=0.909"
+
+# the layout's build folder; an experiment names its own with -D layout=...
+[vars]
+layout = "build/xtc_tile"

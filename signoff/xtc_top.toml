@@ -17,3 +17,8 @@ lef = "$tile_views/xtc_tile.lef"
 gds = "$tile_views/xtc_tile.gds"
 lib = { slow = "$tile_views/xtc_tile_slow.lib", typical = "$tile_views/xtc_tile_typical.lib", fast = "$tile_views/xtc_tile_fast.lib" }
 report = "build/signoff/xtc_tile/report.json"
+
+# the layouts' build folders; an experiment names its own with -D layout=...
+[vars]
+layout = "build/xtc_top"
+tile_views = "build/xtc_tile/views"

@@ -21,3 +21,8 @@ report = "build/signoff/xtc_tile_1100/report.json"
 # the bench runs the workload at the signed-off period
 [power]
 workload = "test=workload +period_ns=0.909"
+
+# the layouts' build folders; an experiment names its own with -D layout=...
+[vars]
+layout = "build/xtc_top"
+tile_views = "build/xtc_tile/views"

@@ -9,10 +9,6 @@ output_ns = [0.0, 0.6]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-# the layout's build folder; an experiment names its own with -D layout=...
-[vars]
-layout = "build/xtc_tile"
-
 [files]
 synth = "$layout/synth/synth.v"
 def = "$layout/final.def"

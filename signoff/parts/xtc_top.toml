@@ -74,11 +74,6 @@ scheme = "qualified"
 from = ["u_north_control.core_rdata"]
 reason = "the core holds its read data while the acknowledge is high, and the fabric loads MB_RDATA on its synchronized acknowledge"
 
-# the layout's build folder; an experiment names its own with -D layout=...
-[vars]
-layout = "build/xtc_top"
-tile_views = "build/xtc_tile/views"
-
 [files]
 synth = "$layout/synth/synth.v"
 def = "$layout/final.def"
