@@ -659,7 +659,8 @@ at SS with 5% OCV, power at TT on the bench's workload.
        their power goals stay open as pending rows with the figures
        measured, and no power measure is taken for them.
      - sign-off power of ``xtc_tile_1100`` and ``xtc_top_1100``
-     - open, pending rows
+     - closed in release 1.4, whose locked limits state the grade's goals
+       at 1.1 GHz (8.03 and 140.8 mW)
    * - R2
      - high
      - Building at 909 ps costs power at 1.0 GHz. tile-a1 drew 7.4316 mW
@@ -793,3 +794,97 @@ proof of the two modules (stopped after 15 minutes at about six clock
 edges), and the side-by-side simulation is not part of the project; the
 sign-off command's equivalence check covers the netlists against the new
 RTL, and the locked bench passes on it.
+
+Release 1.4 review
+------------------
+
+Release 1.4 adds the wide outline for a 312 x 240 um slot (document Wide
+outline for a 312 x 240 um slot). The plan (the specification's section
+Outline of the wide derivative and the estimates of the stages the
+geometry moves) was given with the requirements to a reviewer who had no
+part in it, before either level was built. W1 to W5 are the faults found.
+Slack is at SS with 5% OCV at 1.0 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 26 20 12
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - W1
+     - medium
+     - The bump grids kept the release's corner offsets. In the slot the
+       top row of VDD bumps (y = 235 um) had pads from 227 to 243 um on a
+       die 239.76 um high whose M9 straps end at the core's 237.60 um: 18
+       of the 300 VDD feed points lay off the straps, 12 of them outside
+       the die. The grids were also not centred (VDD at x = 10 to 260 um
+       on a 310.2 um die), although the specification said so.
+     - The generator moves both grids together by whole steps of the M9
+       mesh to centre them on the die and keeps a bump only where its
+       pad's feed points lie on the strap inside the core: 24 VDD and 30
+       VSS bumps in the slot. The release's grids come out unchanged.
+     - the generator's output for both outlines; ``make
+       top-check-sources`` and ``make wide-check-outline``; the sign-off
+       IR check of ``xtc_top_wide``
+     - fixed before the build
+   * - W2
+     - medium
+     - The plan expected the top's IR drop near release 1.3's 1.30% from
+       the bump count and die area alone. In the slot the east strip,
+       with the densest of the top's logic, was up to 56.6 um from a VDD
+       bump against 30.1 um in the release, and the release's map rises
+       0.10 to 0.16 mV an um of distance there: about 1.5 to 1.7% by
+       extrapolation.
+     - The centred grids put the east strip within 39 um of a VDD bump
+       column; the plan states the drop only from the wide layout's
+       sign-off.
+     - the sign-off IR check of ``xtc_top_wide``
+     - see the document Wide outline, section Results
+   * - W3
+     - low
+     - The slot leaves 0.24 um of height. The tile is sized for a 4.32 um
+       north strip and the real one is 10.80 um; past 302 um2 of north
+       cells (203.1 now) the die is 241.92 um high and the generator
+       stops, and a tile one step lower needs a 322.2 um die.
+     - The generator prints the slot's margins, and the plan gives the
+       north strip's budget. It still fails loudly when the slot is left.
+     - ``make wide-check-outline`` in CI
+     - answered
+   * - W4
+     - low
+     - The 2.2 ps an um of the estimates was misdescribed: the release's
+       hop spends 548 ps on 200.2 um, its buffers in groups in the column
+       channels with 63 to 69 um spans over the tiles, and the added
+       length falls in those spans at about 0.7 ps an um. Stage 7 then
+       lands near +145 ps, not +110 ps. The plan was pessimistic.
+     - The plan's text gives the path as it is and the review's figures
+       beside its own.
+     - the per-stage table of the routed wide top
+     - fixed
+   * - W5
+     - low
+     - Comments in the top's grid script and the generator said that the
+       M5 strap pitch divides the column pitch and that the bump grids are
+       centred; neither held in the slot.
+     - Both reworded to the generator's per-channel strap check and W1.
+     - reading
+     - fixed
+
+Cases that hold. The tile's and die's outlines, areas, aspect and pin
+pitches fit (every pair's pins face its row); the release paths of stages
+2, 3 and 7 hold no SLVT cell, so their slacks do not rest on the grade ECO;
+the clock trunk grows from 230.4 to 236.6 um and the H-tree's spans from
+194.4 to 195.8 um with the same buffers, so an insertion of 540 to 560 ps
+is plausible; power about 125.8 mW for the macro; the top's chains hold
+221 flops (92 on ``hclk``) and the tile's 244 or 245; the release's
+port-register skew was 28.3 ps against 50 ps; the fullest channel section
+(column 3 at row 3, 52.3 um2 of cells) would be 47% full in 2.16 um of
+rows against 33%; the M5 straps land inside the rows of all three
+channels; no other outline constant was found in the top's flow scripts.
+Not worked: hold at FF and the tile's own stages 4 to 6, which need the
+wide layouts, and stage 8 at 1000 ps before the derivative's ECO
+(estimated at about +60 ps).

@@ -720,10 +720,11 @@ strap pitch); M8 straps of 1.0 um every 9.360 um (six pairs a row pitch of
 56.160 um) with the 0.48 um pair over the rows of each row channel and of
 the south strip; M9 straps of 1.6 um with the nets alternating every 5 um.
 The bumps stand on the release's grids, 50 um apart a net and the nets 25 um
-apart, 30 a net within the core: VDD at x = 10 to 260 um and y = 35 to 235
-um, VSS at x = 35 to 285 um and y = 10 to 210 um, each feeding its M9 strap
-along a 16 um pad. The top's 12 scan chains (11 in ``clk``, one in
-``hclk``) are stitched by location in the strips and channels, and the
+apart, moved together by +10 um in x and y to centre them on the die, and
+kept where the whole 16 um pad lies on its M9 strap inside the core: 24
+VDD bumps at x = 20 to 270 um and y = 45 to 195 um, and 30 VSS bumps at
+x = 45 to 295 um and y = 20 to 220 um, each feeding its strap along a 16 um pad.
+The top's 12 scan chains (11 in ``clk``, one in ``hclk``) are stitched by location in the strips and channels, and the
 tiles' 96 pass through the tiles as in the release.
 
 Power

@@ -32,14 +32,18 @@ Estimates of the stages that the geometry moves
 The estimates start from the routed release 1.3 (layouts tile-10 and
 top-10) timed at SS with 5% OCV and the sign-off's uncertainties at
 1.0 GHz, path by path with the router's timer on the top and the tile's
-views. The release's top wires cross the array as chains of BUFx2 to BUFx4
-repeaters about every 15 um, and the worst partial-sum hop (column 0 of row
-3 to its hop register in the east strip) spends 548 ps on about 250 um:
-2.2 ps an um, which the estimates below use for every added length of wire.
-Release 1.3's figures include its grade ECO, which swapped a few cells of
-these paths to SLVT for 909 ps; the derivative's ECO closes at 1000 ps
-only, so its figures can fall by up to the ECO's gain at 1000 ps (the tile
-at +41.1 ps and the top at +23.7 ps in release 1.2, before that ECO).
+views. The worst partial-sum hop (column 0 of row 3 to its hop register in
+the east strip) spends 548 ps on 200.2 um: its 16 repeaters sit in groups
+of three to six in the three column channels, with 63 to 69 um of wire
+over each tile between them. The plan first took the whole 2.7 ps an um of
+that path for every added um; the review (case W4) showed that the added
+length falls into the spans over the tiles, at about 0.7 ps an um, so the
+figures below are those of the plan as sent, with the review's figure
+beside them where it differs. None of the release's paths of stages 2, 3
+and 7 holds an SLVT cell, so the grade ECO did not help them; stage 8's
+paths do (up to 12 cells), and the derivative's ECO closes at 1000 ps
+only, so its figures can fall by up to that ECO's gain (the tile at
++41.1 ps and the top at +23.7 ps in release 1.2, before it).
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +58,7 @@ at +41.1 ps and the top at +23.7 ps in release 1.2, before that ECO).
      - tile east edge to the strip: 195.3 um in the release, 223.8 um in
        the slot (+28.5 um)
      - +172.8 ps
-     - about +110 ps
+     - about +110 ps (review: about +145 ps)
      - larger repeaters or M7 for the hop; the hop register nearer the
        middle of its row channel
    * - pair 3's symbols from the west input registers to column 3's
@@ -62,7 +66,7 @@ at +41.1 ps and the top at +23.7 ps in release 1.2, before that ECO).
      - west strip to column 3's channel: 198.3 um in the release, 227.2 um
        in the slot (+28.9 um)
      - +294.9 ps
-     - about +235 ps
+     - about +235 ps (review: +17 um net, about +280 ps)
      - none needed
    * - row error signs from the east strip to column 0's tiles (3)
      - east strip to column 0's east tile edge, +28.5 um
@@ -98,6 +102,10 @@ at +41.1 ps and the top at +23.7 ps in release 1.2, before that ECO).
      - the tree's per-tile delay buffers; the trunk's buffer spacing
        (TOP_CLOCK_REPEAT)
 
+Stage 8 (ADC less the four sums, +106.1 ps in release 1.3 with SLVT
+cells from the grade ECO) is expected at about +60 ps at 1000 ps before the
+derivative's ECO, which then holds it at the ECO's margin or better.
+
 The channels are 3.888 um wide in the slot against 4.320 um: the columns
 cannot repeat with the M5 straps' 2.160 um pitch within the slot's width
 (specification, section Outline of the wide derivative), so the generator
@@ -108,10 +116,21 @@ Hold at FF follows the new tree: the release repaired it with about 2,000
 buffers at the top and closed at +6.6 ps (sign-off) and +10.5 ps (flat);
 the same repair at the same margins is expected to close it again.
 
-IR drop: the die holds the same 30 bumps a net on the same 50 um grids
-(the bump grids start at the same corner offsets), and its area is 74,367
-um2 against 74,303 um2, so the top's drop is expected near release 1.3's
-1.30% of its 2% share. The tile's M5 straps keep their 5.4 um pitch and
+IR drop: the bumps stand on the release's grids, 50 um apart a net and
+the nets 25 um apart, moved together by whole steps of the M9 mesh to
+centre them on the die (by +10 um in x and y in the slot; the release's
+grids are already centred). A bump is kept only where its 16 um pad lies
+on its strap inside the core, so the slot's 239.76 um of height holds
+four rows of VDD bumps and five of VSS (24 and 30 bumps) against five and
+five in the release. The plan as sent kept the release's corner offsets
+and 30 VDD bumps, of which the top row's pads overhung the die (review
+case W1). The east strip, which holds the densest of the top's logic, is
+within 39 um of a VDD bump column (x = 270 um) and 14 um of a VSS one
+(x = 295 um). The release's top dropped 1.30% on VSS and 1.18% on VDD, its
+worst points at the east edge 29 um from a bump; with a fifth fewer VDD
+bumps the VDD drop is expected to rise to about 1.5%, within the 2%
+share, and is stated only from the wide layout's sign-off (review case
+W2). The tile's M5 straps keep their 5.4 um pitch and
 are 51.84 um long against 60.48 um; the top feeds each from M8 crossings
 at a 9.36 um pitch against 10.80 um, so the tile's drop is expected at or
 below release 1.3's 0.16% of its 1% share.
@@ -130,5 +149,13 @@ Scan: chains are stitched by location in both levels, six in each tile and
 Port budgets count from the mean clock arrival at the top's own registers,
 which the new tree moves by a few ps; the port rows above give the
 expected slacks.
+
+The slot leaves 1.824 um of width and 0.240 um of height, which the
+generator prints. The tile is sized for the least north strip (4.32 um) and
+the real one is 10.80 um deep; it holds 203.1 um2 of the top's cells, and
+beyond 302 um2 it takes another 2.16 um and the die leaves the slot, where
+the generator stops. A tile one step lower would need a die 322.2 um wide,
+so the slot has no other outline at 60% (review case W3). The west and
+east strips can grow by three steps of 0.432 um before the width is used.
 
 A stage added to the pipeline is not part of this release.

@@ -52,16 +52,18 @@ CLOCK_CLEARANCE = 1.0
 # the mailbox and the core-side control form one compact block behind them.
 TOP_PIN_PITCH = {"north": 0.48}
 
-# The top's M5 straps repeat with the columns of tiles, so that every channel
-# gets one VDD and one VSS strap over its rows.
+# The top's M5 straps are placed so that every channel holds one VDD and one
+# VSS strap over its rows. Where the slot allows, the columns repeat with the
+# strap pitch, so that all channels hold them alike.
 STRAP_PITCH = 2.16
 STRAP_WIDTH = 0.12
 STRAP_INSET = 0.3
 
 # M9 puts VSS straps at 5 um plus a multiple of 10 um from the die origin and
 # VDD straps halfway between, so that the bumps of each net, 50 um apart and
-# the nets 25 um apart, land on straps of their own net. The two bump grids
-# are centred on the die and hold 30 bumps each.
+# the nets 25 um apart, land on straps of their own net. The two grids are
+# moved together, by whole steps of the mesh, to centre them on the die, and
+# a bump is kept only where its whole pad lies on the strap inside the core.
 MESH_PITCH = 10.0
 MESH_WIDTH = {"M8": 1.0, "M9": 1.6}
 BUMP_PITCH = 50.0
@@ -596,16 +598,28 @@ class Top:
                     and middle + pair / 2 + M8_CHANNEL_WIDTH / 2 <= band[1]):
                 sys.exit("the M8 pair at %.3f um leaves the rows of its channel" % middle)
 
-        self.bumps = {}
-        x0, y0, x1, y1 = self.core
-        for net, origin in BUMP_ORIGIN.items():
-            xs = [origin[0] + BUMP_PITCH * i for i in range(int(self.width // BUMP_PITCH) + 1)]
-            ys = [origin[1] + BUMP_PITCH * j for j in range(int(self.height // BUMP_PITCH) + 1)]
-            self.bumps[net] = [(x, y) for x in xs for y in ys if x0 + 1 <= x <= x1 - 1 and y0 + 1 <= y <= y1 - 1]
         points = int(round(PAD_SIZE / MESH_WIDTH["M9"]))
+        reach = MESH_WIDTH["M9"] * (points - 1) / 2
+        self.bumps = self.bump_grids((0.0, 0.0), reach)
+        sites = [site for grid in self.bumps.values() for site in grid]
+        centre = [(min(axis) + max(axis)) / 2 for axis in zip(*sites)]
+        shift = tuple(MESH_PITCH * round((middle - at) / MESH_PITCH)
+                      for middle, at in zip((self.width / 2, self.height / 2), centre))
+        self.bumps = self.bump_grids(shift, reach)
         self.feeds = {net: [(x, round(y + MESH_WIDTH["M9"] * (k - (points - 1) / 2), 4))
                             for x, y in sites for k in range(points)]
                       for net, sites in self.bumps.items()}
+
+    def bump_grids(self, shift, reach):
+        """Bumps of each net on its grid moved by shift, where the pad's feed points lie inside the core."""
+        x0, y0, x1, y1 = self.core
+        grids = {}
+        for net, origin in BUMP_ORIGIN.items():
+            xs = [origin[0] + shift[0] + BUMP_PITCH * i for i in range(-1, int(self.width // BUMP_PITCH) + 2)]
+            ys = [origin[1] + shift[1] + BUMP_PITCH * j for j in range(-1, int(self.height // BUMP_PITCH) + 2)]
+            grids[net] = [(x, y) for x in xs for y in ys
+                          if x0 + 1 <= x <= x1 - 1 and y0 <= y - reach and y + reach <= y1]
+        return grids
 
     def make_regions(self):
         x0, y0, x1, y1 = self.core
@@ -877,6 +891,8 @@ def main():
     print(text)
     if slot:
         print("slot                      %.3f x %.3f um" % slot)
+        if top:
+            print("  margin                  %.3f um in width, %.3f um in height" % (slot[0] - top.width, slot[1] - top.height))
     if top and slot and (top.width > slot[0] + 1e-6 or top.height > slot[1] + 1e-6):
         sys.exit("the die of %.3f x %.3f um does not fit the slot of %.3f x %.3f um"
                  % (top.width, top.height, slot[0], slot[1]))

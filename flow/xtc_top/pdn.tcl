@@ -14,8 +14,8 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # M5 straps in the strips and channels
-# Their pitch divides the column pitch and their offset is the generator's,
-# so that each channel holds one VDD and one VSS strap over its rows.
+# Their offset is the generator's, which puts one VDD and one VSS strap
+# over the rows of each channel.
 lassign $floorplan(strap) strap_width strap_pitch strap_offset
 add_pdn_stripe -grid top -layer M5 -width $strap_width -pitch $strap_pitch -offset $strap_offset \
   -spacing [expr {$strap_pitch / 2 - $strap_width}]
