@@ -72,11 +72,13 @@ $(TILE_SYNTH):
 	grep -E "cells|registers|area|slack" $(TILE_SYNTH_BUILD)/synth/synth.log | tail -8
 	touch $@
 
-# the outline's flow starts from the synthesized netlist
+# The outline's flow starts from the synthesized netlist, of which the wide
+# outline keeps a copy in its own folder for its sign-off's gate-level runs.
 $(TILE_FLOORPLAN): $(TILE_SYNTH)
 	rm -f $(TILE_BUILD)/stamps/floorplan.*
 	mkdir -p $(TILE_BUILD)/stamps $(TILE_RESULTS)
 	cp $(TILE_SYNTH_BUILD)/synth/synth.v $(TILE_RESULTS)/1_2_yosys.v
+	$(if $(OUTLINE_SUFFIX),mkdir -p $(TILE_BUILD)/synth && cp $(TILE_SYNTH_BUILD)/synth/synth.v $(TILE_BUILD)/synth/synth.v)
 	cp constraints/xtc_tile.sdc $(TILE_RESULTS)/1_2_yosys.sdc
 	$(TILE_ORFS) do-1_synth
 	python3 scripts/floorplan.py --tile-netlist $(TILE_SYNTH_BUILD)/synth/synth.v $(if $(OUTLINE_SLOT),--slot $(OUTLINE_SLOT)) \

@@ -30,7 +30,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	TILE_LEF=$(abspath $(TILE_LEF)) \
 	TILE_LIB_SLOW=$(abspath $(TILE_LIB_SLOW)) \
 	TILE_LIB_FAST=$(abspath $(TILE_LIB_FAST)) \
-	TILE_GDS=$(abspath $(TILE_GDS))
+	TILE_GDS=$(abspath $(TILE_GDS)) \
+	$(TOP_OUTLINE_FLOW)
 
 # timing of a stage in both modes at both corners
 define top_report
@@ -60,7 +61,7 @@ TOP_FLOORPLAN := $(TOP_BUILD)/stamps/floorplan.$(call top_hash,$(TOP_SYNTH) $(TO
 # those are hashed; the file itself is made before placement.
 TOP_POWER_VCD ?= $(POWER_VCD_TOP)
 TOP_POWER_KEY := $(if $(TOP_POWER_VCD),$(BENCH_DESIGN) $(BENCH_FILES) tests/power/xtc_power_vcd.sv tools/power.tcl flow/common/power.tcl)
-TOP_PLACE := $(TOP_BUILD)/stamps/place.$(call top_hash,$(TOP_FLOORPLAN) $(TOP_POWER_VCD),flow/common/scan_stitch.tcl flow/xtc_top/port_buffers.tcl flow/xtc_top/report_place.tcl flow/xtc_top/image.tcl $(TOP_POWER_KEY))
+TOP_PLACE := $(TOP_BUILD)/stamps/place.$(call top_hash,$(TOP_FLOORPLAN) $(TOP_POWER_VCD)$(if $(TOP_OUTLINE_FLOW), $(TOP_OUTLINE_FLOW)),flow/common/scan_stitch.tcl flow/xtc_top/post_global_place.tcl flow/xtc_top/port_strips.tcl flow/xtc_top/port_buffers.tcl flow/xtc_top/report_place.tcl flow/xtc_top/image.tcl $(TOP_POWER_KEY))
 TOP_CTS := $(TOP_BUILD)/stamps/cts.$(call top_hash,$(TOP_PLACE),flow/xtc_top/clock_tree.tcl flow/xtc_top/clock_balance.tcl flow/xtc_top/post_cts.tcl)
 TOP_ROUTE := $(TOP_BUILD)/stamps/route.$(call top_hash,$(TOP_CTS),$(TOP_CONFIG) flow/xtc_top/global_route.tcl)
 TOP_ECO := $(TOP_BUILD)/stamps/eco.$(call top_hash,$(TOP_ROUTE) $(ECO_PERIOD_PS) $(TOP_ECO_DONT_USE),flow/xtc_top/eco.tcl flow/xtc_top/libraries.tcl flow/common/grade_eco.tcl flow/common/clock_cells.tcl constraints/xtc_top.sdc)

@@ -10,3 +10,5 @@ CHECK_PERIODS_PS := $(FLOW_PERIOD_PS) $(GRADE_PERIOD_PS)
 # the sign-off levels of this outline
 OUTLINE_TILE_LEVELS := xtc_tile xtc_tile_1100
 OUTLINE_TOP_LEVELS := xtc_top xtc_top_1100
+# settings that the top's flow takes for this outline alone
+TOP_OUTLINE_FLOW :=

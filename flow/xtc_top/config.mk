@@ -46,7 +46,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/common/power.tcl
 # placement
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export PRE_RESIZE_TCL = $(TOP_FLOW)/port_buffers.tcl
 export TOP_PORT_BUFFER = BUFx3_ASAP7_75t_L
 export SCAN_CHAINS = clk 11 hclk 1
