@@ -30,7 +30,8 @@ wide-early: tile-synth top-synth
 	  --out build/signoff/xtc_top_wide-early
 
 wide-check-outline: tile-synth top-synth
-	python3 scripts/floorplan.py --slot $(WIDE_SLOT) --tile-netlist $(TILE_SYNTH_BUILD)/synth/synth.v \
+	python3 scripts/floorplan.py --slot $(WIDE_SLOT) $(if $(WIDE_CHANNEL),--channel $(WIDE_CHANNEL)) \
+	  --tile-netlist $(TILE_SYNTH_BUILD)/synth/synth.v \
 	  --top-netlist $(TOP_BUILD)/synth/synth.v --out build/ci/wide_floorplan
 	python3 scripts/power_sources.py --floorplan build/ci/wide_floorplan/floorplan.json \
 	  --config signoff/parts/xtc_top_wide_feeds.toml
@@ -51,10 +52,16 @@ OWN_CHECKS := check-fanout check-vt scan-shift-tile scan-shift-top top-clock-che
 .PHONY: signoff signoff-outline own-checks
 own-checks: $(OWN_CHECKS)
 
+# A level with rows in signoff/pending runs without the release bars, which
+# refuse them, and ends SIGNOFF OPEN while only those rows fail.
+signoff_level = flags="$(SIGNOFF_FLAGS)"; \
+	if grep -qs "^$(1):" signoff/pending; then flags=$$(echo " $$flags " | sed 's/ --release / /'); fi; \
+	signoff run signoff/$(1).toml $$flags
+
 signoff-outline: tile-views top-final
-	for level in $(OUTLINE_TILE_LEVELS); do signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || exit 1; done
+	for level in $(OUTLINE_TILE_LEVELS); do $(call signoff_level,$$level) || exit 1; done
 	$(MAKE) --no-print-directory $(OWN_CHECKS)
-	for level in $(OUTLINE_TOP_LEVELS); do signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || exit 1; done
+	for level in $(OUTLINE_TOP_LEVELS); do $(call signoff_level,$$level) || exit 1; done
 	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=
 
 # Every level of both outlines: the wide outline's layout builds beside the

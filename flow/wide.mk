@@ -2,6 +2,7 @@
 # the wide outline's own folders (make wide-tile-views, wide-top-final,
 # wide-own-checks, wide-handoff, wide-signoff-outline, ...).
 WIDE_SLOT := $(shell sed -n 's/^OUTLINE_SLOT *:= *//p' flow/outline/wide.mk)
+WIDE_CHANNEL := $(shell sed -n 's/^OUTLINE_CHANNEL *:= *//p' flow/outline/wide.mk)
 
 .PHONY: wide-layout
 wide-layout:

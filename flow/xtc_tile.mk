@@ -23,7 +23,8 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	"DONT_USE_CELLS=$(TILE_DONT_USE)" \
 	SYNTH_NETLIST_FILES=$(abspath $(TILE_SYNTH_BUILD)/synth/synth.v) \
 	POWER_VCD=$(abspath $(TILE_POWER_VCD)) \
-	TILE_OUTLINE=$(abspath $(TILE_BUILD)/floorplan/xtc_tile.mk)
+	TILE_OUTLINE=$(abspath $(TILE_BUILD)/floorplan/xtc_tile.mk) \
+	$(TILE_OUTLINE_FLOW)
 
 define tile_report
 	for mode in func shift; do \
@@ -44,7 +45,7 @@ TILE_FLOORPLAN := $(TILE_BUILD)/stamps/floorplan.$(call tile_hash,$(TILE_SYNTH) 
 # those are hashed; the file itself is made before placement.
 TILE_POWER_VCD ?= $(POWER_VCD_TILE)
 TILE_POWER_KEY := $(if $(TILE_POWER_VCD),$(BENCH_DESIGN) $(BENCH_FILES) tests/power/xtc_power_vcd.sv tools/power.tcl flow/common/power.tcl)
-TILE_PLACE := $(TILE_BUILD)/stamps/place.$(call tile_hash,$(TILE_FLOORPLAN) $(TILE_POWER_VCD),flow/common/scan_stitch.tcl flow/xtc_tile/write_def.tcl $(TILE_POWER_KEY))
+TILE_PLACE := $(TILE_BUILD)/stamps/place.$(call tile_hash,$(TILE_FLOORPLAN) $(TILE_POWER_VCD)$(if $(TILE_OUTLINE_FLOW), $(TILE_OUTLINE_FLOW)),flow/common/scan_stitch.tcl flow/xtc_tile/write_def.tcl $(TILE_POWER_KEY))
 TILE_CTS := $(TILE_BUILD)/stamps/cts.$(call tile_hash,$(TILE_PLACE),flow/xtc_tile/post_cts.tcl)
 TILE_ROUTE := $(TILE_BUILD)/stamps/route.$(call tile_hash,$(TILE_CTS),$(TILE_CONFIG))
 TILE_ECO := $(TILE_BUILD)/stamps/eco.$(call tile_hash,$(TILE_ROUTE) $(ECO_PERIOD_PS) $(TILE_ECO_DONT_USE),flow/common/grade_eco.tcl flow/common/clock_cells.tcl flow/xtc_top/libraries.tcl constraints/xtc_tile.sdc)

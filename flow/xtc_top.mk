@@ -56,7 +56,7 @@ TOP_TILE_FILES := $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TILE_LEF) $(TILE_GDS)
 endif
 
 TOP_SYNTH := $(TOP_BUILD)/stamps/synth.$(call top_hash,$(TOP_SYNTH_FLAVOURS) $(FLOW_PERIOD_PS) $(TOP_TILE_KEY),$(TOP_RTL) constraints/xtc_top.sdc $(SYNTH_SCRIPT) $(TOP_TILE_FILES))
-TOP_FLOORPLAN := $(TOP_BUILD)/stamps/floorplan.$(call top_hash,$(TOP_SYNTH) $(TOP_DONT_USE)$(if $(OUTLINE_SLOT), slot $(OUTLINE_SLOT)),scripts/floorplan.py $(TOP_CONFIG) flow/xtc_top/macros.tcl flow/xtc_top/regions.tcl flow/xtc_top/pdn.tcl flow/xtc_top/pdn_cleanup.tcl flow/xtc_top/wire_rc.tcl flow/common/scan_swap.tcl)
+TOP_FLOORPLAN := $(TOP_BUILD)/stamps/floorplan.$(call top_hash,$(TOP_SYNTH) $(TOP_DONT_USE)$(if $(OUTLINE_SLOT), slot $(OUTLINE_SLOT))$(if $(OUTLINE_CHANNEL), channel $(OUTLINE_CHANNEL)),scripts/floorplan.py $(TOP_CONFIG) flow/xtc_top/macros.tcl flow/xtc_top/regions.tcl flow/xtc_top/pdn.tcl flow/xtc_top/pdn_cleanup.tcl flow/xtc_top/wire_rc.tcl flow/common/scan_swap.tcl)
 # The workload's port activity follows from the sources that make it, so
 # those are hashed; the file itself is made before placement.
 TOP_POWER_VCD ?= $(POWER_VCD_TOP)
@@ -96,7 +96,8 @@ $(TOP_SYNTH):
 $(TOP_FLOORPLAN): $(TOP_SYNTH)
 	rm -f $(TOP_BUILD)/stamps/floorplan.*
 	python3 scripts/floorplan.py --tile-lef $(TILE_LEF) --top-netlist $(TOP_BUILD)/synth/synth.v \
-	  $(if $(OUTLINE_SLOT),--slot $(OUTLINE_SLOT)) --out $(TOP_BUILD)/floorplan
+	  $(if $(OUTLINE_SLOT),--slot $(OUTLINE_SLOT)) $(if $(OUTLINE_CHANNEL),--channel $(OUTLINE_CHANNEL)) \
+	  --out $(TOP_BUILD)/floorplan
 	$(TOP_ORFS) do-floorplan
 	touch $@
 

@@ -475,7 +475,21 @@ class Top:
         return max(area / length, math.sqrt(area / STRIP_ASPECT))
 
     def size_channels(self, forced):
-        """Narrowest channels that hold their cells between the halos, with room for the M5 straps."""
+        """Narrowest channels that hold their cells between the halos, with room for the M5 straps.
+
+        forced gives one width for every channel, or one for each channel
+        between columns, west to east, which leaves the channels between rows
+        at their narrowest.
+        """
+        gaps = None
+        if isinstance(forced, (list, tuple)):
+            if len(forced) == COLUMNS - 1:
+                gaps = [snap_up(width, GRID_X) for width in forced]
+                forced = None
+            elif len(forced) == 1:
+                forced = forced[0]
+            else:
+                sys.exit("give one channel width or %d" % (COLUMNS - 1))
         library = self.library
         widest = max(library.size[m][0] for m in library.size if re.match(r"(BUF|SDFH)x\d+_", m))
         tap = min(library.size[m][0] for m in library.size if m.startswith("TAPCELL"))
@@ -495,7 +509,13 @@ class Top:
             if self.least_width(self.channel_x) > self.slot[0] + 1e-6:
                 self.channel_x = narrowest
                 self.straps_repeat = False
-        if forced:
+        self.channel_gaps = [self.channel_x] * (COLUMNS - 1)
+        if gaps:
+            self.channel_x = gaps[0]
+            self.channel_gaps = gaps
+            self.straps_repeat = not any(abs(math.remainder(self.tile.width + gap, STRAP_PITCH)) > 1e-6 for gap in gaps)
+            self.channel_reason = "set to %s um between columns" % ", ".join("%.3f" % gap for gap in gaps)
+        elif forced:
             self.channel_reason = "set to %.3f um" % forced
         elif self.straps_repeat:
             self.channel_reason = ("halos of %.3f and %.3f um around rows for a %.3f um cell and two taps, "
@@ -516,7 +536,7 @@ class Top:
 
     def size_strips(self):
         tile = self.tile
-        array_width = COLUMNS * tile.width + (COLUMNS - 1) * self.channel_x
+        array_width = COLUMNS * tile.width + sum(self.channel_gaps)
         array_height = ROWS * tile.height + (ROWS - 1) * self.channel_y
         least_x = self.channel_x - HALO_X
         least_y = self.channel_y - HALO_Y
@@ -532,7 +552,7 @@ class Top:
         self.column_x = []
         for column in range(COLUMNS):
             self.column_x.append(snap_up(x, GRID_X))
-            x = self.column_x[-1] + tile.width + self.channel_x
+            x = self.column_x[-1] + tile.width + (self.channel_gaps[column] if column < COLUMNS - 1 else 0.0)
         y = TOP_MARGIN_Y + self.south
         self.row_y = []
         for row in range(ROWS):
@@ -843,7 +863,8 @@ def main():
     parser.add_argument("--tile-netlist", help="synthesized netlist of the tile")
     parser.add_argument("--tile-lef", help="abstract of the hardened tile, whose outline and pins the top then takes")
     parser.add_argument("--top-netlist", help="synthesized netlist of the top, the tile a black box")
-    parser.add_argument("--channel", type=float, help="channel width in um, in place of the narrowest")
+    parser.add_argument("--channel", type=float, nargs="+",
+                        help="channel width in um in place of the narrowest, or one for each channel between columns")
     parser.add_argument("--slot", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
                         help="the die must fit this outline in um; the tile takes its height from it")
     parser.add_argument("--platform", default=PLATFORM)

@@ -3,6 +3,8 @@
 # build/xtc_tile and build/xtc_top.
 OUTLINE_SUFFIX :=
 OUTLINE_SLOT :=
+# the generator's own channel width, the narrowest that holds the cells
+OUTLINE_CHANNEL :=
 # the routed databases' ECO closes setup at the faster grade's period
 ECO_PERIOD_PS := $(GRADE_PERIOD_PS)
 # periods of the own checks and their tables
@@ -10,5 +12,6 @@ CHECK_PERIODS_PS := $(FLOW_PERIOD_PS) $(GRADE_PERIOD_PS)
 # the sign-off levels of this outline
 OUTLINE_TILE_LEVELS := xtc_tile xtc_tile_1100
 OUTLINE_TOP_LEVELS := xtc_top xtc_top_1100
-# settings that the top's flow takes for this outline alone
+# settings that each level's flow takes for this outline alone
+TILE_OUTLINE_FLOW :=
 TOP_OUTLINE_FLOW :=

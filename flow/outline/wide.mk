@@ -9,5 +9,7 @@ ECO_PERIOD_PS := $(FLOW_PERIOD_PS)
 CHECK_PERIODS_PS := $(FLOW_PERIOD_PS)
 OUTLINE_TILE_LEVELS := xtc_tile_wide
 OUTLINE_TOP_LEVELS := xtc_top_wide
-# The strips beside the tiles hold the port buffers too (flow/xtc_top/port_strips.tcl).
+# The strips beside the tiles hold the port buffers too
+# (flow/xtc_top/port_strips.tcl).
+TILE_OUTLINE_FLOW :=
 TOP_OUTLINE_FLOW := TOP_PORT_BUFFERS_IN_STRIPS=1
