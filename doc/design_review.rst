@@ -888,3 +888,11 @@ channels; no other outline constant was found in the top's flow scripts.
 Not worked: hold at FF and the tile's own stages 4 to 6, which need the
 wide layouts, and stage 8 at 1000 ps before the derivative's ECO
 (estimated at about +60 ps).
+
+After the build (document Wide outline, section Results): the stages
+held, hold at FF closed at +7.5 ps flat and +6.3 ps in the top's
+sign-off, and the array clock came to 530.1 ps and 62.7 ps at SS. The
+power case did not hold: the macro drew 128.10 mW, not about 125.8 mW,
+because the Booth digit selects of the wider tile and the partial sums
+across the wider array cost 2.2 mW that neither the plan nor this review
+estimated. It stays open as the pending row of ``xtc_top_wide``.

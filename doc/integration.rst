@@ -50,6 +50,148 @@ registers) hold for both. Power is given at 1.0 GHz, where the goals
 apply, and at 1.1 GHz as the grade levels' sign-off measured it (section
 Power).
 
+Wide outline
+------------
+
+Release 1.4 adds a derivative of the macro for a landscape slot of 312.0 um
+by 240.0 um, signed off at 1.0 GHz only. It has the same ports, function,
+latency, constraints and pin edges as the square macro, and its own
+layout: tiles of 70.416 x 51.840 um (``xtc_tile`` in a wider outline) in a
+die of 310.176 x 239.760 um (specification, section Outline of the wide
+derivative). A chip takes one of the two:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - slot
+     - outline
+     - views (``make``)
+     - constraints
+   * - square, at least 270.864 x 274.320 um
+     - 270.864 x 274.320 um
+     - ``build/handoff`` (``make handoff``)
+     - 1.0 GHz or the 1.1 GHz grade (section Speed grades)
+   * - 312 x 240 um
+     - 310.176 x 239.760 um
+     - ``build/handoff_wide`` (``make wide-handoff``)
+     - 1.0 GHz: ``xtc_top_func.sdc``, ``xtc_top_shift.sdc``,
+       ``xtc_tile_func.sdc``, ``xtc_tile_shift.sdc``
+
+Both hold a macro named ``xtc_top`` with tiles named ``xtc_tile``, so one
+chip takes the views of one outline only. The sections below give the
+square macro; for the wide one, placement (R0 only), layers, supply pins
+on M8 and M9, modes, resets and scan are the same, and the figures that
+differ follow, from the routed top of run wide-2 and its tile of run
+wide-1 (sign-off runs tile-wide-so-3 and top-wide-so-1).
+
+.. image:: images/xtc_top_wide_routed.png
+   :width: 480
+   :alt: the routed wide top, with the 16 tiles, the strips and the pins
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 8 8 40
+
+   * - ports
+     - edge
+     - layer
+     - pins
+     - span along the edge
+   * - ``adc_data``, ``adc_valid``
+     - west
+     - M4
+     - 81
+     - y = 21.756 to 225.516
+   * - ``tx_sym``, ``tx_valid``
+     - west
+     - M4
+     - 33
+     - y = 7.548 to 189.036
+   * - ``err_sign``, ``err_valid``
+     - east
+     - M4
+     - 9
+     - y = 7.452 to 178.236
+   * - ``out_data``, ``out_valid``
+     - east
+     - M4
+     - 97
+     - y = 11.292 to 225.468
+   * - ``hclk``, ``hresetn`` and the AHB-Lite ports
+     - north
+     - M5
+     - 88
+     - x = 134.220 to 175.980, ``hclk`` at 134.220
+   * - ``clk``, ``rst_n``
+     - south
+     - M5
+     - 2
+     - x = 4.332 and 4.716
+   * - ``test_mode``, ``scan_en``
+     - south
+     - M5
+     - 2
+     - x = 76.236 and 299.148
+   * - ``scan_in``, ``scan_out``
+     - south
+     - M5
+     - 216
+     - x = 8.844 to 264.204 and 42.540 to 297.900
+
+The array clock, on late arrivals with 5% OCV over all 25,918 registers,
+has an insertion delay of 530.1 ps and a skew of 62.7 ps at SS, and 327.0
+and 42.6 ps at FF. The port registers' arrivals, midway between early and
+late as in section Port registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 12 24 24
+
+   * - clock
+     - registers behind
+     - count
+     - SS min / mean / max (ps)
+     - FF min / mean / max (ps)
+   * - ``clk``
+     - ``adc_*``, ``tx_*``
+     - 114
+     - 458.2 / 463.5 / 468.5
+     - 279.6 / 283.5 / 288.2
+   * - ``clk``
+     - ``err_*``
+     - 9
+     - 434.6 / 452.5 / 469.2
+     - 265.3 / 276.5 / 288.2
+   * - ``clk``
+     - ``out_*``
+     - 97
+     - 448.8 / 456.4 / 467.8
+     - 274.8 / 282.4 / 293.1
+   * - ``clk``
+     - all ports
+     - 220
+     - 434.6 / 459.9 / 469.2
+     - 265.3 / 282.7 / 293.1
+   * - ``clk``
+     - the top's own registers, all
+     - 2,430
+     - mean 462.7
+     - mean 285.5
+   * - ``hclk``
+     - all ports
+     - 88
+     - 97.8 / 103.8 / 109.8
+     - 52.3 / 57.2 / 62.3
+
+Power on the bench's workload at TT and 1.0 GHz: a tile draws 7.2007 mW
+(tile-wide-so-3, goal 7.30 mW) and the macro 128.10 mW (top-wide-so-1, goal
+128.0 mW, which the wide macro misses; see the README, section Closed
+and open). The static IR drop is 0.138% of the tile's 1% share; the top's,
+against its 2% share with the bumps of section Outline of the wide
+derivative in the specification, is given by the release 1.4 run (record
+Release runs).
+
 Placement and pins
 ------------------
 

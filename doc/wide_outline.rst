@@ -159,3 +159,115 @@ so the slot has no other outline at 60% (review case W3). The west and
 east strips can grow by three steps of 0.432 um before the width is used.
 
 A stage added to the pipeline is not part of this release.
+
+Review and changes
+------------------
+
+The review (document Design review, section Release 1.4 review) found five
+faults before the build. The bump grids now keep every pad on its strap
+and are centred on the die (W1), the top's IR drop is stated only from the
+wide sign-off (W2), the generator prints the slot's margins (W3), the
+estimates above carry the review's figures for the added wire (W4), and
+two comments lost their square-outline wording (W5).
+
+Attempts
+--------
+
+Five layouts of the derivative were built (record Wide outline, release
+1.4, in ``runs/``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - run
+     - measure
+     - outcome
+   * - wide-1
+     - the plan as reviewed
+     - flat setup missed by 2.1 ps at the ``out_data`` ports: the port
+       buffers had no room beside their pins, because the global placer
+       keeps a cell out of every region that it is not in, and the east
+       strip leaves no free rows beside the tiles
+   * - wide-2
+     - each port buffer joins the strip that holds its pin, at the pin's
+       height
+     - timing met at every stage and port; the macro drew 128.10 mW
+       against 128.0 mW
+   * - wide-3
+     - the channels west of columns 2 and 3 at the release's 4.320 um,
+       for the partial sums' repeaters that the narrow channels pushed
+       into the row channels
+     - 128.25 mW; the partial-sum hop gained 90 ps of slack
+   * - wide-4
+     - the router's price of power doubled against area
+     - the tile rose to 7.2890 mW, the macro to 129.6 mW
+   * - wide-5
+     - twice the spacing on the 2,388 partial-sum nets
+     - the top's own cells 13.01 mW against 12.89 mW
+
+A power recovery after global routing was dropped before a layout: the
+stock step stops with two corners loaded, and the same repair called from
+a hook changed no cell, because the router's repairs already give spare
+slack to area and power. The derivative's layout is wide-2's.
+
+Results
+-------
+
+Sign-off runs tile-wide-so-3 and top-wide-so-1, and the own checks of
+``make wide-own-checks``, on the layouts of wide-1 (tile) and wide-2
+(top). Slack is at SS with 5% OCV at 1.0 GHz and the specification's
+uncertainties; the per-stage table of the wide layout follows in section
+Per-stage slack at 1.0 GHz (``make wide-doc-stage-slack``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 22 34
+
+   * - stage or figure
+     - plan
+     - wide-2
+   * - partial-sum hop (7)
+     - about +110 ps (review +145)
+     - +52.5 ps
+   * - column registers (2)
+     - about +235 ps (review +280)
+     - +148.4 ps
+   * - tile input (3)
+     - about +100 ps
+     - +92.1 ps
+   * - the tile's stages (4 to 6)
+     - +10 ps or more at the router
+     - +25.0 ps flat, tile sign-off +15.2 ps
+   * - ADC less the four sums (8)
+     - about +60 ps before the ECO, then its margin
+     - +15.0 ps
+   * - error-sign input ports
+     - +5 to +20 ps
+     - +93.9 ps
+   * - output ports
+     - no estimate
+     - +72.1 ps
+   * - hold at FF
+     - closed by the same repair
+     - +7.5 ps flat, +6.3 ps at sign-off
+   * - insertion delay, skew at SS
+     - 540 to 560 ps, 70 to 90 ps
+     - 530.1 ps, 62.7 ps
+   * - IR drop, tile and top
+     - 0.16% or less; about 1.5%
+     - 0.138%, given by the release 1.4 run (record Release runs)
+   * - power, tile and macro
+     - about 7.07 mW and 126 mW
+     - 7.2007 mW and 128.10 mW
+
+The top's ECO moves every LVT cell whose paths keep 20 ps of slack at
+1.0 GHz to RVT, down to its margin of 15 ps, so the stages that had slack
+in hand before it (2 and 7) end lower than the estimates, which were made
+for the layout as routed. The estimates did not foresee the power: the
+tile's Booth digit selects cross a body 16% wider (their wire grew from
+11,735 to 15,883 um and their repair buffers from 277 to 374) and the
+partial sums a 15% wider array, which together cost 2.2 mW against the
+2.08 mW that release 1.3 kept under the macro's goal.
+
+.. include:: stage_slack_wide.rst

@@ -874,6 +874,138 @@ fill. The record named in the last column gives the paths and the fix.
      - 14,721 and 17,340
      - -
      - release
+   * - tile1100-so-2
+     - 920ac50
+     - xtc_tile_1100
+     - sign-off at 0.909 ns under the limits of release 1.4 (goal 8.03 mW), layout tile-10, recorded (PASS); 7.7116 mW
+     - +17.0
+     - 0
+     - +6.6 at FF
+     - -
+     - 0
+     - 14,721
+     - 2,153.9
+     - grade-1.3
+   * - top1100-so-2
+     - 920ac50
+     - xtc_top_1100
+     - sign-off at 0.909 ns under the limits of release 1.4 (goal 140.8 mW), layout top-10, recorded (PASS); 136.79 mW
+     - +15.9
+     - 0
+     - +6.6 at FF
+     - -
+     - 0
+     - 17,340
+     - 2,403.4
+     - grade-1.3
+   * - wide-1
+     - 70326fb
+     - xtc_tile_wide, xtc_top_wide
+     - routed, the plan as reviewed; tile ECO 3,134 cells to RVT, top ECO 1,206 to RVT and 114 hold buffers
+     - flat -2.1 (out_data[83]), FAIL
+     - -
+     - flat +7.5 FF (wide-2's tile)
+     - 537 before rerouting (tile), 0 (top)
+     - 0
+     - -
+     - -
+     - wide-1.4
+   * - wide-2
+     - 23357c4
+     - xtc_top_wide
+     - routed on wide-1's tile, port buffers in their pin's strip; ECO 981 to RVT, 21 hold buffers; clock 530.1 / 62.7 ps at SS
+     - flat +15.0 (stage 8)
+     - 0
+     - +30.4 / +7.5 (flat)
+     - 0
+     - 0
+     - -
+     - -
+     - wide-1.4
+   * - tile-wide-so-1
+     - 23357c4
+     - xtc_tile_wide
+     - sign-off, layout wide-1 (ERROR: no synthesized netlist in the wide tile's folder); slack, power 7.2007 mW and IR passed
+     - +15.2
+     - 0
+     - +7.7 at FF
+     - -
+     - -
+     - 14,978
+     - 2,175.6
+     - wide-1.4
+   * - wide-3
+     - 23357c4+
+     - xtc_top_wide
+     - routed, channels west of columns 2 and 3 at 4.320 um; power check alone 128.25 mW; clock 548.2 / 93.9 ps at SS
+     - flat +15.6 (stage 8)
+     - 0
+     - +30.4 / +9.6 (flat)
+     - 0
+     - 0
+     - -
+     - -
+     - wide-1.4
+   * - tile-wide-so-2
+     - 23357c4+
+     - xtc_tile_wide
+     - sign-off, tile of wide-1 rebuilt, recorded (PASS); 7.2007 mW, IR 0.138%
+     - +15.2
+     - 0
+     - +7.7 at FF
+     - -
+     - 0
+     - 14,978
+     - 2,175.6
+     - wide-1.4
+   * - wide-4
+     - 23357c4+
+     - xtc_tile_wide, xtc_top_wide
+     - routed, price of power doubled in the router; tile 7.2890 mW (tile-wide-so-4), macro 129.6 mW
+     - flat +15.1 (stage 8)
+     - 0
+     - +33.5 / +10.5 (flat)
+     - 0
+     - 0
+     - -
+     - -
+     - wide-1.4
+   * - wide-5
+     - 23357c4+
+     - xtc_top_wide
+     - routed, twice the spacing on 2,388 partial-sum nets; top's own cells 13.01 mW
+     - flat +15.5 (stage 8)
+     - 0
+     - +30.4 / +8.8 (flat)
+     - 0
+     - 0
+     - -
+     - -
+     - wide-1.4
+   * - tile-wide-so-3
+     - 3a90d33
+     - xtc_tile_wide
+     - sign-off, layout wide-1 rebuilt from the final scripts, recorded (PASS); 7.2007 mW, IR 0.138%
+     - +15.2
+     - 0
+     - +7.7 at FF
+     - -
+     - 0
+     - 14,978
+     - 2,175.6
+     - wide-1.4
+   * - top-wide-so-1
+     - 3a90d33
+     - xtc_top_wide
+     - sign-off, layout wide-2 rebuilt, recorded; 128.10 mW over the goal of 128.0 mW (pending row); the machine was replaced before its report was read, so its IR figure and verdict come from the release run
+     - +19.8
+     - 0
+     - +6.3
+     - -
+     - -
+     - -
+     - 2,515.1 (own)
+     - wide-1.4
 
 Runs marked draft used the top's RTL while it was being written, before it
 was first committed.

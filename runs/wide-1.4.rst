@@ -201,3 +201,22 @@ the partial sums' longer way across the array; release 1.3's square macro
 kept 2.08 mW under the goal. ``xtc_top_wide:goals:power_mw`` is a pending
 row with these figures. The derivative's layout is that of wide-2, rebuilt
 from the final commit (runs tile-wide-so-3 and top-wide-so-1).
+
+Sign-off of the final layout
+----------------------------
+
+Commit 3a90d33, the layouts of wide-1 (tile) and wide-2 (top) rebuilt from
+its scripts with the same figures. Both runs recorded into
+``runs/signoff.csv``.
+
+- tile-wide-so-3, ``xtc_tile_wide``: SIGNOFF PASS; setup +15.2 ps, hold
+  +7.7 ps, 7.2007 mW against 7.30 mW, IR drop 0.138% against 1%, 14,978
+  placed cells, coverage 100% lines and 96.4% branches, mutants 96.7% and
+  95%.
+- top-wide-so-1, ``xtc_top_wide``: setup +19.8 ps, hold +6.3 ps, 128.10 mW
+  against 128.0 mW (the pending row), 6,782 synthesized cells of the top's
+  own, 2,515.1 um2 of its own cell area, die 74,367.8 um2 against the
+  slot's 74,880 um2. Every check up to LVS had passed and the IR check had
+  passed when the machine was replaced; the record was written, but its
+  report folder was lost before the IR figure and the verdict were read.
+  The release 1.4 run gives both (record Release runs).
