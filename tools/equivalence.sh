@@ -1,7 +1,9 @@
 #!/bin/sh
 # tools/equivalence.sh TOP NETLIST OUT_DIR RTL_FILES.., with the stages of
-# synthesis as hints in EQUIV_HINTS. The proof is in functional mode, with
-# scan_en held low and the scan outputs taken off both designs.
+# synthesis as hints in EQUIV_HINTS and the clocks in EQUIV_CLOCKS (clk by
+# default). The proof is in functional mode, with scan_en held low and the
+# scan outputs taken off both designs. Arguments before the RTL files, such
+# as --blackbox MODULE, go to the reference's synthesis.
 set -eu
 top=$1
 netlist=$2
@@ -38,6 +40,14 @@ cp "$netlist" "$out/in/net.v"
 rm -rf "$out/in/stages"
 cp -r "$EQUIV_HINTS" "$out/in/stages"
 
+clocks=""
+for clock in ${EQUIV_CLOCKS:-clk}; do
+  clocks="$clocks${clocks:+, }'$clock'"
+done
+# with several clocks eqcheck leaves the rule between their domains off
+control=""
+[ "$clocks" = "'${EQUIV_CLOCKS:-clk}'" ] || control="control_rule: off"
+
 cat > "$out/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -48,7 +58,8 @@ liberty_files: [$lib_list]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['clk']
+clock: [$clocks]
+$control
 constants: {scan_en: 0}
 hints: ['in/stages']
 threads: ${NUM_CORES:-8}
