@@ -189,8 +189,10 @@ Power on the bench's workload at TT and 1.0 GHz: a tile draws 7.2007 mW
 128.0 mW, which the wide macro misses; see the README, section Closed
 and open). The static IR drop is 0.138% of the tile's 1% share; the top's,
 against its 2% share with the bumps of section Outline of the wide
-derivative in the specification, is given by the release 1.4 run (record
-Release runs).
+derivative in the specification, is 1.901% (13.3 mV, run signoff-6, the
+first run of release 1.4): the east strip, with the densest of the top's
+own logic, lies farther from a VDD bump than in the square macro, where the
+drop is 1.303%.
 
 Placement and pins
 ------------------

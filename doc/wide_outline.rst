@@ -256,7 +256,7 @@ Per-stage slack at 1.0 GHz (``make wide-doc-stage-slack``).
      - 530.1 ps, 62.7 ps
    * - IR drop, tile and top
      - 0.16% or less; about 1.5%
-     - 0.138%, given by the release 1.4 run (record Release runs)
+     - 0.138%, 1.901% (signoff-6)
    * - power, tile and macro
      - about 7.07 mW and 126 mW
      - 7.2007 mW and 128.10 mW

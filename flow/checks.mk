@@ -57,6 +57,22 @@ top-ahb-paths: $(AHB_LAYOUT)
 	awk '/^inputs to outputs / { seen++; if ($$NF != 0) found++ } END { exit !(seen == 2 && !found) }' $(AHB_BUILD)/paths.txt \
 	  || { echo "input-to-output paths on the AHB-Lite ports"; exit 1; }
 
+# Equivalence of the routed top with the RTL, the tiles as black boxes
+# compared at their pins, in functional mode on both clocks. It stands in
+# where the sign-off's RTL check does not pair registers (README, section
+# Closed and open). EQUIV_TOP_NETLIST names another netlist, for a check of
+# the check on a changed copy.
+EQUIV_TOP_BUILD := $(TOP_BUILD)/equivalence
+EQUIV_TOP_NETLIST ?= $(TOP_BUILD)/final_functional.v
+
+.PHONY: top-equiv
+top-equiv: top-final
+	DB=$(TOP_RESULTS)/6_final.odb NETLIST=$(TOP_BUILD)/final_functional.v \
+	  $(ROUTER) -exit -no_init flow/xtc_tile/write_netlist.tcl > $(TOP_BUILD)/write_netlist.log 2>&1
+	NUM_CORES=$(TOP_THREADS) ASAP7_USE_VT="$(TOP_FLAVOURS)" EQUIV_CLOCKS="clk hclk" \
+	  EQUIV_HINTS=$(TOP_BUILD)/synth/stages \
+	  $(EQUIV) xtc_top $(EQUIV_TOP_NETLIST) $(EQUIV_TOP_BUILD) --blackbox xtc_tile $(TOP_RTL)
+
 # The floorplan, placed, routed and final databases of this outline against
 # those of another build (COMPARE_WITH names its build folder, which holds
 # xtc_tile and xtc_top, or their outline's folders): each is written as DEF

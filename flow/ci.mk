@@ -47,7 +47,7 @@ CI_TARGETS := function-top tile-views top-early bench-full-fault bench-full \
 # hand-off views.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-fanout check-vt scan-shift-tile scan-shift-top top-clock-check top-flat-timing \
-	top-stage-slack top-hier-flat top-check-floorplan top-check-sources top-ahb-paths
+	top-stage-slack top-hier-flat top-check-floorplan top-check-sources top-ahb-paths top-equiv
 
 .PHONY: signoff signoff-outline own-checks
 own-checks: $(OWN_CHECKS)

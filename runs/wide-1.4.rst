@@ -219,4 +219,35 @@ its scripts with the same figures. Both runs recorded into
   slot's 74,880 um2. Every check up to LVS had passed and the IR check had
   passed when the machine was replaced; the record was written, but its
   report folder was lost before the IR figure and the verdict were read.
-  The release 1.4 run gives both (record Release runs).
+  The first run of release 1.4 (signoff-6) gave both: IR drop 1.901%
+  (13.3 mV) against 2%, and SIGNOFF FAIL on the RTL check alone besides
+  the pending power goal (below).
+
+The RTL check of the wide top
+-----------------------------
+
+The first clean-checkout run of release 1.4 (signoff-6, commit 24a8465)
+gave SIGNOFF PASS on the four square levels and on ``xtc_tile_wide``, and
+SIGNOFF FAIL on ``xtc_top_wide``, whose RTL check found 96 of 2,330
+registers' next states different from the RTL: the output registers
+``g_row[*].u_east_row_sum.out_data`` of the four rows. It left the 192 bits
+of the rows' ``residual`` registers without partners on both sides (the
+RTL's ``residual[0]`` to ``residual[47]``, the netlist's ``residual[0][0]``
+to ``residual[1][23]``), and every difference came through them. The square
+top's netlist names these registers the same way, and there the check
+paired them (87 of its points rest on the check's random cycles, as the
+README lists). The bench at gate level on the same wide netlist passed
+(gatesim, 24 of 24), as did the equivalence of the routed netlist with the
+synthesized one.
+
+The equivalence checker proves the routed top of either outline equal to
+the RTL, its 16 tiles as black boxes compared at their pins, in about ten
+seconds (``make top-equiv``, ``make wide-top-equiv``, now an own check of
+``make signoff``). A copy of the wide netlist with the inputs of
+``g_row[0].u_east_row_sum.residual[0][5]`` and ``[0][6]`` swapped fails it
+at ``out_data[1]`` (``make wide-top-equiv
+EQUIV_TOP_NETLIST=<changed copy>``, exit 2). The wide top's configuration
+now lists the rows' ``residual`` registers under the check's retimed
+registers, with that reason, so that what they feed rests on its random
+runs as in the square top; the square levels' configurations are
+unchanged.

@@ -22,3 +22,13 @@ report = "build/signoff/xtc_tile_wide/report.json"
 [vars]
 layout = "build/xtc_top_wide"
 tile_views = "build/xtc_tile_wide/views"
+
+# The RTL check pairs the row sums' residual registers with the RTL's in the
+# square top, and left them without partners in this one, where synthesis
+# gave them the same names; every register that it then failed is fed by
+# them. The equivalence check of the routed top with the RTL (make
+# wide-top-equiv) proves the whole top, these registers included; what they
+# feed rests here on the check's random runs, as it does in the square top.
+[[retimed]]
+registers = ["g_row[*].u_east_row_sum.residual"]
+reason = "not moved by synthesis: the RTL check left these same-named registers unpaired in the wide top only; make wide-top-equiv proves the routed top equal to the RTL"
