@@ -843,7 +843,9 @@ Slack is at SS with 5% OCV at 1.0 GHz.
        column; the plan states the drop only from the wide layout's
        sign-off.
      - the sign-off IR check of ``xtc_top_wide``
-     - see the document Wide outline, section Results
+     - 1.901% at sign-off (signoff-6, signoff-7), within the 2% share
+       with little margin; see the document Wide outline, section
+       Results
    * - W3
      - low
      - The slot leaves 0.24 um of height. The tile is sized for a 4.32 um

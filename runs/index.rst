@@ -1006,6 +1006,42 @@ fill. The record named in the last column gives the paths and the fix.
      - -
      - 2,515.1 (own)
      - wide-1.4
+   * - signoff-6
+     - 24a8465
+     - all six
+     - make signoff --release, clean checkout, first run of release 1.4: five levels as in signoff-7, xtc_top_wide FAIL on the RTL check (residual registers unpaired) and OPEN on its power goal; 2 h 1 min, exit 2
+     - +15.2 and +19.8 (wide)
+     - 0
+     - +7.7 and +6.3 at FF (wide)
+     - 0
+     - 0
+     - 14,978 and 17,807 (wide)
+     - -
+     - release, wide-1.4
+   * - top-wide-rtl-1
+     - bc40419
+     - xtc_top_wide
+     - the sign-off's RTL check alone (--only rtl) on signoff-6's layout with the residual registers listed as retimed: PASS, 96 of 7,937 points on random cycles
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - wide-1.4
+   * - signoff-7
+     - bc40419
+     - all six
+     - make signoff --release, clean checkout, release 1.4: the four square levels and xtc_tile_wide PASS, xtc_top_wide OPEN on its power goal alone (128.10 mW); 2 h 23 min beside a CI trial
+     - +108.0, +106.9, +17.0, +15.9, +15.2, +19.8
+     - 0
+     - +6.6, +6.6, +7.7, +6.3 at FF
+     - 0
+     - 0
+     - 14,721, 17,340, 14,978, 17,807
+     - -
+     - release
 
 Runs marked draft used the top's RTL while it was being written, before it
 was first committed.

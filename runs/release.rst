@@ -1,6 +1,59 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Run signoff-7 made ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of commit bc40419 beside the specification's lock, with an empty
+build folder and an empty home folder, in 2 hours 22 minutes 47 seconds
+(exit 0; a CI trial on another clean clone shared the machine for 32 of
+them). It built the tile's synthesis and the workload's port activity,
+the square outline's tile and top (the layouts of release 1.3) beside the
+wide outline's, signed off the square levels at both grades and then the
+wide levels, ran the own checks and wrote the hand-off views of each
+outline, then the full bench regression and its fault and the power
+tables::
+
+  SIGNOFF PASS xtc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS xtc_tile_1100: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SCAN SHIFT PASS: 108 chains
+  insertion 546.8 ps (limit 600.0), skew 77.8 ps (limit 100.0)
+  Verdict: EQUIVALENT (exit 0): ... boxes, compared at their pins alone: 16
+  SIGNOFF PASS xtc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS xtc_top_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  build/handoff/xtc_top_slow.lib: 40 arcs to hreadyout hresp hrdata*, all from hclk or allowed
+  SIGNOFF PASS xtc_tile_wide: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SCAN SHIFT PASS: 108 chains
+  insertion 530.1 ps (limit 600.0), skew 62.7 ps (limit 100.0)
+  setup WNS 15.0 ps, TNS 0.0 ps
+  Verdict: EQUIVALENT (exit 0): ... boxes, compared at their pins alone: 16
+  PASS  rtl          7 of 7 items passed, 1359 s
+        note: not a full proof: 96 of 7937 compare points rest on 20000 random cycles (g_row[0].u_east_row_sum.out_data[0], ...)
+  OPEN  goals        4 of 5 items passed, 0 s
+        fail power_mw: 128.1 (at most 128) [open: design: 128.10 mW on the best of four layouts of the wide outline (run wide-2) ...]
+  PASS  record       44 of 44 items passed, 0 s
+  SIGNOFF OPEN xtc_top_wide (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults
+  build/handoff_wide/xtc_top_slow.lib: 40 arcs to hreadyout hresp hrdata*, all from hclk or allowed
+
+The square outline's ECOs and record checks reproduce release 1.3 (7.1049
+and 7.7116 mW a tile, 125.92 and 136.79 mW for the macro at 1.0 and
+0.909 ns, the latter two now within the grade's goals of 8.03 and
+140.8 mW). The wide levels reproduce tile-wide-so-3 and top-wide-so-1:
+setup +15.2 and +19.8 ps, hold +7.7 and +6.3 ps at FF, 7.2007 mW a tile
+and 128.10 mW for the macro, IR drop 0.138% and 1.901%. ``xtc_top_wide``
+is open on its power goal alone, the pending row of the derivative's
+attempts (``runs/wide-1.4.rst``). The power pages came out with the same
+figures; only their header names no run. Commits after bc40419 change
+documents and records only.
+
+The first run of release 1.4 (signoff-6, commit 24a8465, 2 hours 1 minute,
+exit 2) gave the same verdicts on the five other levels and SIGNOFF FAIL on
+``xtc_top_wide``, whose RTL check left the rows' residual registers
+unpaired; bc40419 adds the equivalence of the routed top with the RTL as
+an own check and lists those registers for the RTL check (record Wide
+outline, release 1.4, section The RTL check of the wide top).
+
 Release 1.3
 -----------
 
