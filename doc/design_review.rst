@@ -898,3 +898,46 @@ power case did not hold: the macro drew 128.10 mW, not about 125.8 mW,
 because the Booth digit selects of the wider tile and the partial sums
 across the wider array cost 2.2 mW that neither the plan nor this review
 estimated. It stays open as the pending row of ``xtc_top_wide``.
+
+Found after release 1.4
+-----------------------
+
+The fault below was reported against release 1.4 with its failing case,
+after that release was signed off. Release 1.5 fixes it in the RTL, lays
+out every level that holds ``xtc_top`` again from the changed sources, and
+signs them off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 26 20 12
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - F1
+     - high
+     - A core reset that software has not yet cleared in MB_STATUS, then a
+       fabric reset (``hresetn`` sampled low at one to three ``hclk``
+       edges): MB_STATUS read 0x00 once BUSY cleared, although the core
+       reset had cleared ERR_LAG, the coefficients and every tile's control
+       word. The same held for a core reset that starts and ends inside a
+       fabric reset, and for a power-up at which ``rst_n`` is released and
+       the core is ready before ``hresetn`` is released. A driver that
+       reloads on CORE_RESET, as the integration notes tell it to, left
+       every tile frozen with zero coefficients and no report. The
+       mailbox's fabric side cleared CORE_RESET with ``hresetn``, and set
+       it again only while the core was not ready.
+     - CORE_RESET's register has no fabric reset. It sets while the fabric
+       sees the core not ready, which every core reset causes for more than
+       three ``hclk`` edges, and only a write of 1 with the core ready
+       clears it (document Interface, section Mailbox). No other register
+       of the fabric records an event of the core: ABORTED and DONE are the
+       outcome of the command in flight, which a fabric reset cuts short.
+     - ``test=fabric_reset`` (a core reset then a fabric reset, and a core
+       reset inside a fabric reset); ``make reset-order-test`` (power-up
+       with ``rst_n`` released first, and a fabric reset alone, from random
+       and all-ones starts); both failed on the release 1.4 mailbox
+     - fixed in the RTL; see the README for the sign-off of release 1.5

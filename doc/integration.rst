@@ -533,7 +533,8 @@ Either reset may be applied alone at any time. A core reset clears the
 canceller's state and configuration and leaves the AHB registers as they
 are. A fabric reset clears the AHB registers and the mailbox, and the
 canceller goes on cancelling and adapting. Software learns of a core reset
-from the sticky CORE_RESET bit and must then reload whatever it had written.
+from the sticky CORE_RESET bit, which no fabric reset clears (document
+Interface, section Mailbox), and must then reload whatever it had written.
 
 Port timing
 -----------

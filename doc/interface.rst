@@ -230,8 +230,8 @@ Reset values:
      - 0
    * - MB_STATUS
      - BUSY for at least three ``hclk`` cycles and until the core's
-       acknowledge is seen low, CORE_NOT_READY and CORE_RESET as the core
-       is seen, otherwise 0
+       acknowledge is seen low, CORE_NOT_READY as the core is seen,
+       CORE_RESET as the section Mailbox says, otherwise 0
 
 AHB-Lite slave
 --------------
@@ -381,11 +381,15 @@ update. With ``clk`` running at 1.0 GHz, BUSY clears within 20 cycles of
 The core is ready when it is out of reset and has seen the fabric's request
 low since its reset ended. CORE_NOT_READY is set while the fabric sees the
 core not ready, either from the core's ready level or from its own copy of
-``rst_n``. CORE_RESET sets whenever CORE_NOT_READY is set and stays set
-until software clears it, or until a fabric reset while the core is ready.
-A write that clears it while the core is not ready has no effect. After
-power-up CORE_RESET therefore reads 1, and software clears it once the core
-is ready.
+``rst_n``. CORE_RESET sets whenever CORE_NOT_READY is set, and only
+software clears it, by writing 1 to it while the core is ready; a write
+that clears it while the core is not ready has no effect, and a fabric
+reset neither sets nor clears it. It therefore reads 1 after every core
+reset, the power-up reset among them, until software clears it, whatever
+fabric resets come before, during or after the core reset; and it reads 0
+after a fabric reset that follows no core reset since the last clear. Its
+register has no reset of its own: the core reset, which spans at least
+three ``hclk`` edges (section Resets), sets it.
 
 A command that is pending when the core becomes not ready is withdrawn: BUSY
 clears, ABORTED and CORE_RESET set, and the command has no effect after the
@@ -467,6 +471,9 @@ Requests that can meet
        their values
    * - fabric reset alone in mid-traffic
      - cancelling and adapting go on; AHB registers return to reset values
+   * - fabric reset after a core reset that software has not yet cleared,
+       or a core reset inside a fabric reset
+     - CORE_RESET reads 1 until software clears it with the core ready
    * - AHB transfer in the first cycle after ``hresetn`` rises
      - answered normally; a write of MB_CMD is refused while the mailbox
        is BUSY after the reset

@@ -313,7 +313,9 @@ so a shift cannot be disturbed by the reset tree.
 The mailbox's core side has a ready level, low from a core reset until the
 core has seen the request low, and executes a request only while ready. The
 fabric reads the core as not ready while the synchronized ready level or its
-own copy of ``rst_n`` is low, and withdraws a pending command as aborted.
+own copy of ``rst_n`` is low, withdraws a pending command as aborted, and
+records the core reset in a sticky bit that only software clears, with no
+fabric reset (document Interface, section Mailbox).
 After a fabric reset the mailbox stays busy until no request is left in the
 core's synchronizer and the acknowledge has been seen low. Without that hold
 a request dropped by the reset could still be executed and acknowledged,
@@ -973,3 +975,11 @@ sample moved from the hop stage (7) into stage 8, for the 730 ps that
 column 3's ``psum`` needed outside the tile at 0.909 ns (section Pipeline).
 The function is bit-exact and the latency stays 9 cycles: the locked bench
 passes as it is, and the model and its tests are unchanged.
+
+For release 1.5 the freeze is lifted for one change: the mailbox's fabric
+side no longer clears CORE_RESET with ``hresetn``, so that the record of a
+core reset survives every fabric reset until software clears it (document
+Interface, section Mailbox; document Design review, case F1). The tile and
+the rest of the top are unchanged, the model and its tests are unchanged,
+and every level that holds ``xtc_top`` is laid out again from the changed
+sources.

@@ -8,6 +8,24 @@ model-test:
 flat-reference-test:
 	tclsh tests/flat_reference/test.tcl
 
+# The order of the two resets at power-up, from four starts: random values
+# in every register from three seeds, and all ones. Each run must end with
+# RESET ORDER PASS.
+RESET_ORDER_BUILD := build/reset_order
+RESET_ORDER_STARTS := +verilator+rand+reset+2 +verilator+seed+1,+verilator+rand+reset+2 +verilator+seed+2,+verilator+rand+reset+2 +verilator+seed+3,+verilator+rand+reset+1
+.PHONY: reset-order-test
+reset-order-test:
+	mkdir -p $(RESET_ORDER_BUILD)
+	$(BENCH_VERILATE:xtc_tb=xtc_reset_order_tb) --x-initial unique --Mdir $(RESET_ORDER_BUILD)/verilator \
+	  $(BENCH_CELLS) $(BENCH_DESIGN) tests/reset_order/xtc_reset_order_tb.sv > $(RESET_ORDER_BUILD)/verilator.log 2>&1 \
+	  || { tail -20 $(RESET_ORDER_BUILD)/verilator.log; exit 1; }
+	@failed=0; n=0; echo "$(RESET_ORDER_STARTS)" | tr ',' '\n' > $(RESET_ORDER_BUILD)/starts; \
+	while read -r start; do n=$$((n + 1)); log=$(RESET_ORDER_BUILD)/run$$n.log; \
+	  $(RESET_ORDER_BUILD)/verilator/xtc_reset_order_tb $$start > $$log 2>&1; \
+	  if grep -q '^RESET ORDER PASS$$' $$log && ! grep -q 'RESET ORDER FAIL' $$log; then echo "pass $$start"; \
+	  else echo "FAIL $$start, see $$log"; grep 'RESET ORDER FAIL' $$log; failed=1; fi; \
+	done < $(RESET_ORDER_BUILD)/starts; test $$n = 4 && test $$failed = 0
+
 # The mutant draw takes most of the time. It gets eight threads and runs
 # beside the layout's checks, and each run writes to a folder of its own.
 function-top:
@@ -37,7 +55,7 @@ wide-check-outline: tile-synth top-synth
 	  --config signoff/parts/xtc_top_wide_feeds.toml
 
 # longest first, so that the two slots end together
-CI_TARGETS := function-top tile-views top-early bench-full-fault bench-full \
+CI_TARGETS := function-top tile-views top-early bench-full-fault bench-full reset-order-test \
 	function-tile model-test flat-reference-test $(CI_TARGETS) top-check-floorplan top-check-sources \
 	wide-early wide-check-outline
 

@@ -63,6 +63,15 @@ module xtc_top_mailbox_fabric (
     end
   end
 
+  // record of a core reset
+  // no fabric reset: it sets from the fabric's own view of the core, which
+  // every core reset (the power-up reset among them) holds not ready for
+  // more than three hclk edges, and only software clears it, with the core
+  // ready, so a fabric reset before or during that time cannot erase it
+  always_ff @(posedge hclk) begin
+    core_reset <= (core_reset & ~clear_core_reset) | core_not_ready;
+  end
+
   // handshake
   // a fabric reset can cut a request short, and the core may still take it.
   // FLUSH waits three cycles before trusting a low acknowledge, which covers
@@ -74,9 +83,7 @@ module xtc_top_mailbox_fabric (
       settle <= 2'd3;
       done <= 1'b0;
       aborted <= 1'b0;
-      core_reset <= 1'b0;
     end else begin
-      core_reset <= (core_reset & ~clear_core_reset) | core_not_ready;
       case (phase)
         IDLE: begin
           if (command_start) begin

@@ -1529,6 +1529,40 @@ module xtc_tb;
     config_check(LAG_TARGET, 0);
     config_check(7, 3);
     for (int t = 1; t < tiles_count; t += 3) config_check(t, $urandom_range(TAPS - 1, 0));
+
+    // a core reset that software has not yet cleared, then a fabric reset:
+    // CORE_RESET still reads 1, so software knows to reload
+    traffic(100, 100, 100);
+    core_reset_pulse(20);
+    expect_core_reset = 1;
+    wait_clk(150);
+    u_ahb.drain();
+    u_ahb.reset_request = 1;
+    wait_hclk(2);
+    release_fabric(32'h0000_0f0f);
+    wait_core_ready();
+    read_status(status);
+    if (status !== status_word(0, 0, 0, 0, 1))
+      fail($sformatf("MB_STATUS %h after a core reset and then a fabric reset", status));
+    clear_core_reset();
+    config_check(LAG_TARGET, 0);
+    config_check(7, CONTROL_ADDR);
+
+    // a core reset that starts and ends inside a fabric reset is still reported
+    config_write(LAG_TARGET, 0, 16'd4);
+    u_ahb.drain();
+    u_ahb.reset_request = 1;
+    wait_hclk(2);
+    core_reset_pulse(20);
+    expect_core_reset = 1;
+    wait_clk(150);
+    release_fabric(32'h0000_0e0e);
+    wait_core_ready();
+    read_status(status);
+    if (status !== status_word(0, 0, 0, 0, 1))
+      fail($sformatf("MB_STATUS %h after a core reset inside a fabric reset", status));
+    clear_core_reset();
+    config_check(LAG_TARGET, 0);
   endtask
 
   logic [11:0] cleared_registers [3] = '{MB_CMD, MB_WDATA, MB_RDATA};
