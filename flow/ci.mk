@@ -71,10 +71,17 @@ OWN_CHECKS := check-fanout check-vt scan-shift-tile scan-shift-top top-clock-che
 own-checks: $(OWN_CHECKS)
 
 # A level with rows in signoff/pending runs without the release bars, which
-# refuse them, and ends SIGNOFF OPEN while only those rows fail.
-signoff_level = flags="$(SIGNOFF_FLAGS)"; \
-	if grep -qs "^$(1):" signoff/pending; then flags=$$(echo " $$flags " | sed 's/ --release / /'); fi; \
-	signoff run signoff/$(1).toml $$flags
+# refuse them, and ends SIGNOFF OPEN while only those rows fail. Each level's
+# last verdict line goes to build/signoff_verdicts, marked when the release
+# bars were asked for and left off; a SIGNOFF FAIL stops the outline at once.
+SIGNOFF_VERDICTS := build/signoff_verdicts
+signoff_level = mkdir -p $(SIGNOFF_VERDICTS); flags="$(SIGNOFF_FLAGS)"; eased=""; \
+	if grep -qs "^$(1):" signoff/pending && echo " $$flags " | grep -q " --release "; then \
+	  flags=$$(echo " $$flags " | sed 's/ --release / /'); eased=" (run without the release bars, for its pending rows)"; fi; \
+	{ signoff run signoff/$(1).toml $$flags; echo $$? > $(SIGNOFF_VERDICTS)/$(1).status; } 2>&1 | tee $(SIGNOFF_VERDICTS)/$(1).log; \
+	verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_VERDICTS)/$(1).log | tail -n 1); \
+	echo "$${verdict:-no verdict line from $(1)}$$eased" > $(SIGNOFF_VERDICTS)/$(1).verdict; \
+	test "$$(cat $(SIGNOFF_VERDICTS)/$(1).status)" = 0
 
 signoff-outline: tile-views top-final
 	for level in $(OUTLINE_TILE_LEVELS); do $(call signoff_level,$$level) || exit 1; done
@@ -87,8 +94,25 @@ signoff-outline: tile-views top-final
 # sign-off at a time; what both share (the tile's synthesis and the
 # workload's port activity) is made first. The bench's full regression and
 # the power tables come last.
+# The run ends with a status other than 0 when any level's verdict is not
+# SIGNOFF PASS under the bars asked for, and names each such level.
+SIGNOFF_LEVELS := $(foreach outline,square wide,$(shell sed -n 's/^OUTLINE_T[IO][LP]E*_LEVELS *:= *//p' flow/outline/$(outline).mk))
 signoff:
+	rm -rf $(SIGNOFF_VERDICTS)
 	$(MAKE) --no-print-directory tile-synth $(POWER_VCD_TILE) $(POWER_VCD_TOP)
 	$(MAKE) --no-print-directory -j 2 signoff-outline wide-layout
 	$(MAKE) --no-print-directory OUTLINE=wide signoff-outline
 	$(MAKE) --no-print-directory bench-full bench-full-fault power-tables
+	$(MAKE) --no-print-directory signoff-verdicts
+
+.PHONY: signoff-verdicts
+signoff-verdicts:
+	@open=""; for level in $(SIGNOFF_LEVELS); do \
+	  file=$(SIGNOFF_VERDICTS)/$$level.verdict; \
+	  if [ ! -s $$file ]; then echo "$$level: no verdict, the level did not run"; open="$$open $$level"; \
+	  else line=$$(cat $$file); echo "$$level: $$line"; \
+	    case "$$line" in "SIGNOFF PASS "*"(run without the release bars"*) open="$$open $$level" ;; \
+	      "SIGNOFF PASS "*) ;; *) open="$$open $$level" ;; esac; fi; \
+	done; \
+	if [ -n "$$open" ]; then echo "make signoff: not SIGNOFF PASS under the bars asked for ($(or $(SIGNOFF_FLAGS),no flags)):$$open"; exit 1; fi; \
+	echo "make signoff: SIGNOFF PASS at every level under the bars asked for ($(or $(SIGNOFF_FLAGS),no flags))"
