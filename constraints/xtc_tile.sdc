@@ -64,7 +64,8 @@ set outside [at_mean_arrival clk]
 # Every tile input is driven by a column or row register of the top, placed in
 # a channel or the east strip, and psum and cfg_rdata go to registers there.
 # That register and its repeated M6 and M7 wire get 600 ps outside the tile,
-# which leaves the tile 370 ps at each edge.
+# which with the 45 ps of setup uncertainty leaves the tile 355 ps at each
+# edge at 1.0 ns.
 set tile_inputs [get_ports {rst sym_* sgn_* err_* cfg_sel cfg_write cfg_addr* cfg_wdata* scan_in*}]
 set tile_outputs [get_ports {psum* cfg_rdata* scan_out*}]
 set_input_delay {*}$outside -max 600 $tile_inputs
