@@ -131,9 +131,13 @@ $(TILE_ECO): $(TILE_ROUTE)
 	grep -E "^(before|after|cells swapped|LVT cells)" $(TILE_BUILD)/eco/grade.log
 	touch $@
 
+# The finishing step and the GDS merge run one after the other: the merge
+# reads the final DEF, and a parallel make would start it beside the step
+# that writes that file.
 $(TILE_FINAL): $(TILE_ECO)
 	rm -f $(TILE_BUILD)/stamps/final.*
-	$(TILE_ORFS) ASAP7_USE_VT="$(TILE_FLAVOURS)" do-finish do-gds
+	$(TILE_ORFS) ASAP7_USE_VT="$(TILE_FLAVOURS)" do-finish
+	$(TILE_ORFS) ASAP7_USE_VT="$(TILE_FLAVOURS)" do-gds
 	DB=$(TILE_RESULTS)/6_final.odb DEF=$(TILE_BUILD)/final.def \
 	  $(ROUTER) -exit -no_init flow/xtc_tile/write_def.tcl > $(TILE_BUILD)/write_final_def.log 2>&1
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_BUILD)/final.gds

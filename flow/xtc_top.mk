@@ -169,9 +169,13 @@ $(TOP_ECO): $(TOP_ROUTE)
 .PHONY: top-eco
 top-eco: $(TOP_ECO)
 
+# The finishing step and the GDS merge run one after the other: the merge
+# reads the final DEF, and a parallel make would start it beside the step
+# that writes that file.
 $(TOP_FINAL): $(TOP_ECO)
 	rm -f $(TOP_BUILD)/stamps/final.*
-	$(TOP_ORFS) ASAP7_USE_VT="$(TOP_FLAVOURS)" do-finish do-gds
+	$(TOP_ORFS) ASAP7_USE_VT="$(TOP_FLAVOURS)" do-finish
+	$(TOP_ORFS) ASAP7_USE_VT="$(TOP_FLAVOURS)" do-gds
 	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
 	$(call top_report,final,6_final.odb,CLOCK_TREE=1 SPEF=$(TOP_RESULTS)/6_final.spef)
