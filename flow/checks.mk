@@ -88,8 +88,8 @@ compare-layouts:
 	mkdir -p $(COMPARE_BUILD)
 	status=0; \
 	for level in xtc_tile xtc_top; do \
-	  ours=build/$$level$(OUTLINE_SUFFIX)/orfs/results/asap7/$$level/base; \
-	  theirs=$(COMPARE_WITH)/$$level$(OUTLINE_SUFFIX)/orfs/results/asap7/$$level/base; \
+	  ours=build/$${level}$(OUTLINE_SUFFIX)/orfs/results/asap7/$$level/base; \
+	  theirs=$(COMPARE_WITH)/$${level}$(OUTLINE_SUFFIX)/orfs/results/asap7/$$level/base; \
 	  for stage in $(COMPARE_STAGES); do \
 	    for side in ours theirs; do \
 	      eval db=\$$$$side/$$stage.odb; \
