@@ -147,20 +147,20 @@ xtc_top,bench_wait_race_busy,2
 xtc_top,bench_wait_race_refused,2
 xtc_top,bench_workload_end_ns,3303
 xtc_top,bench_workload_start_ns,1303
-xtc_top,cell_area_um2,2403.38
+xtc_top,cell_area_um2,2522.98
 xtc_top,core_area_um2,72433.4
 xtc_top,die_area_um2,74303.4
 xtc_top,excepted_endpoints,256
 xtc_top,exceptions,8
-xtc_top,hold_slack_ns,0.00664
+xtc_top,hold_slack_ns,0.011142
 xtc_top,latency_spread_cycles,0
 xtc_top,max_delays_ns,1
 xtc_top,period_ns,1
-xtc_top,power_mw,125.922
-xtc_top,setup_slack_ns,0.106884
-xtc_top,synth_cells,6811
+xtc_top,power_mw,126.449
+xtc_top,setup_slack_ns,0.100149
+xtc_top,synth_cells,6852
 xtc_top,timed_endpoints,12074
-xtc_top,wire_length_um,296560
+xtc_top,wire_length_um,321308
 xtc_top_1100,bench_busy_clear_read,17
 xtc_top_1100,bench_coefficient_error_max,7
 xtc_top_1100,bench_fabric_race_dropped,0
@@ -189,20 +189,20 @@ xtc_top_1100,bench_wait_race_busy,2
 xtc_top_1100,bench_wait_race_refused,2
 xtc_top_1100,bench_workload_end_ns,3303
 xtc_top_1100,bench_workload_start_ns,1303
-xtc_top_1100,cell_area_um2,2403.38
+xtc_top_1100,cell_area_um2,2522.98
 xtc_top_1100,core_area_um2,72433.4
 xtc_top_1100,die_area_um2,74303.4
 xtc_top_1100,excepted_endpoints,256
 xtc_top_1100,exceptions,8
-xtc_top_1100,hold_slack_ns,0.00664
+xtc_top_1100,hold_slack_ns,0.011142
 xtc_top_1100,latency_spread_cycles,0
 xtc_top_1100,max_delays_ns,0.909
 xtc_top_1100,period_ns,0.909
-xtc_top_1100,power_mw,136.788
-xtc_top_1100,setup_slack_ns,0.015884
-xtc_top_1100,synth_cells,6811
+xtc_top_1100,power_mw,137.364
+xtc_top_1100,setup_slack_ns,0.009149
+xtc_top_1100,synth_cells,6852
 xtc_top_1100,timed_endpoints,12074
-xtc_top_1100,wire_length_um,296560
+xtc_top_1100,wire_length_um,321308
 xtc_top_eco,bench_busy_clear_read,17
 xtc_top_eco,bench_coefficient_error_max,7
 xtc_top_eco,bench_fabric_race_dropped,0
@@ -273,17 +273,17 @@ xtc_top_wide,bench_wait_race_busy,2
 xtc_top_wide,bench_wait_race_refused,2
 xtc_top_wide,bench_workload_end_ns,3303
 xtc_top_wide,bench_workload_start_ns,1303
-xtc_top_wide,cell_area_um2,2515.09
+xtc_top_wide,cell_area_um2,2513.53
 xtc_top_wide,core_area_um2,72417.6
 xtc_top_wide,die_area_um2,74367.8
 xtc_top_wide,excepted_endpoints,256
 xtc_top_wide,exceptions,8
-xtc_top_wide,hold_slack_ns,0.006333
+xtc_top_wide,hold_slack_ns,0.010522
 xtc_top_wide,latency_spread_cycles,0
 xtc_top_wide,max_delays_ns,1
 xtc_top_wide,period_ns,1
-xtc_top_wide,power_mw,128.104
-xtc_top_wide,setup_slack_ns,0.01977
-xtc_top_wide,synth_cells,6782
+xtc_top_wide,power_mw,127.935
+xtc_top_wide,setup_slack_ns,0.017796
+xtc_top_wide,synth_cells,6819
 xtc_top_wide,timed_endpoints,12074
-xtc_top_wide,wire_length_um,297399
+xtc_top_wide,wire_length_um,293403
