@@ -844,8 +844,8 @@ Slack is at SS with 5% OCV at 1.0 GHz.
        sign-off.
      - the sign-off IR check of ``xtc_top_wide``
      - 1.901% at sign-off (signoff-6, signoff-7), within the 2% share
-       with little margin; see the document Wide outline, section
-       Results
+       with little margin, and 1.882% on the layout of release 1.5
+       (top-wide-so-2); see the document Wide outline, section Results
    * - W3
      - low
      - The slot leaves 0.24 um of height. The tile is sized for a 4.32 um
@@ -897,7 +897,9 @@ sign-off, and the array clock came to 530.1 ps and 62.7 ps at SS. The
 power case did not hold: the macro drew 128.10 mW, not about 125.8 mW,
 because the Booth digit selects of the wider tile and the partial sums
 across the wider array cost 2.2 mW that neither the plan nor this review
-estimated. It stays open as the pending row of ``xtc_top_wide``.
+estimated. It stayed open in release 1.4 as the pending row of
+``xtc_top_wide``; the layout of release 1.5 draws 127.94 mW and meets it
+by 0.065 mW (document Wide outline, section Results).
 
 Found after release 1.4
 -----------------------

@@ -18,8 +18,10 @@ Interface, and the sizes, budgets and pin edges are derived in the document
 Specification. Release 1.3 has the function of release 1.1 (registered
 AHB-Lite responses, document Registered AHB-Lite responses), the power
 changes of release 1.2 (document Power) and the speed grade (document
-Speed grade of 1.1 GHz). Figures in this document are from the routed top
-of run top-10 and the tile of run tile-10 unless a run is named.
+Speed grade of 1.1 GHz). Release 1.5 keeps the record of a core reset
+through fabric resets (section Resets), with the top laid out again.
+Figures in this document are from the routed top of run top-11 (release
+1.5) and the tile of run tile-10 unless a run is named.
 
 Speed grades
 ------------
@@ -82,8 +84,8 @@ Both hold a macro named ``xtc_top`` with tiles named ``xtc_tile``, so one
 chip takes the views of one outline only. The sections below give the
 square macro; for the wide one, placement (R0 only), layers, supply pins
 on M8 and M9, modes, resets and scan are the same, and the figures that
-differ follow, from the routed top of run wide-2 and its tile of run
-wide-1 (sign-off runs tile-wide-so-3 and top-wide-so-1).
+differ follow, from the routed top of run wide-6 (release 1.5) and its
+tile of run wide-1 (sign-off runs tile-wide-so-3 and top-wide-so-2).
 
 .. image:: images/xtc_top_wide_routed.png
    :width: 480
@@ -140,8 +142,8 @@ wide-1 (sign-off runs tile-wide-so-3 and top-wide-so-1).
      - x = 8.844 to 264.204 and 42.540 to 297.900
 
 The array clock, on late arrivals with 5% OCV over all 25,918 registers,
-has an insertion delay of 530.1 ps and a skew of 62.7 ps at SS, and 327.0
-and 42.6 ps at FF. The port registers' arrivals, midway between early and
+has an insertion delay of 537.1 ps and a skew of 62.3 ps at SS, and 329.8
+and 38.6 ps at FF. The port registers' arrivals, midway between early and
 late as in section Port registers:
 
 .. list-table::
@@ -156,43 +158,42 @@ late as in section Port registers:
    * - ``clk``
      - ``adc_*``, ``tx_*``
      - 114
-     - 458.2 / 463.5 / 468.5
-     - 279.6 / 283.5 / 288.2
+     - 456.1 / 464.6 / 469.8
+     - 278.1 / 283.6 / 286.4
    * - ``clk``
      - ``err_*``
      - 9
-     - 434.6 / 452.5 / 469.2
-     - 265.3 / 276.5 / 288.2
+     - 449.1 / 460.7 / 477.3
+     - 273.0 / 277.1 / 283.9
    * - ``clk``
      - ``out_*``
      - 97
-     - 448.8 / 456.4 / 467.8
-     - 274.8 / 282.4 / 293.1
+     - 457.7 / 467.0 / 481.5
+     - 279.2 / 288.5 / 297.1
    * - ``clk``
      - all ports
      - 220
-     - 434.6 / 459.9 / 469.2
-     - 265.3 / 282.7 / 293.1
+     - 449.1 / 465.5 / 481.5
+     - 273.0 / 285.5 / 297.1
    * - ``clk``
      - the top's own registers, all
      - 2,430
-     - mean 462.7
-     - mean 285.5
+     - mean 468.0
+     - mean 287.5
    * - ``hclk``
      - all ports
      - 88
-     - 97.8 / 103.8 / 109.8
-     - 52.3 / 57.2 / 62.3
+     - 92.0 / 103.9 / 111.5
+     - 49.5 / 57.7 / 63.6
 
 Power on the bench's workload at TT and 1.0 GHz: a tile draws 7.2007 mW
-(tile-wide-so-3, goal 7.30 mW) and the macro 128.10 mW (top-wide-so-1, goal
-128.0 mW, which the wide macro misses; see the README, section Closed
-and open). The static IR drop is 0.138% of the tile's 1% share; the top's,
-against its 2% share with the bumps of section Outline of the wide
-derivative in the specification, is 1.901% (13.3 mV, run signoff-6, the
-first run of release 1.4): the east strip, with the densest of the top's
-own logic, lies farther from a VDD bump than in the square macro, where the
-drop is 1.303%.
+(tile-wide-so-3, goal 7.30 mW) and the macro 127.94 mW (top-wide-so-2, goal
+128.0 mW, met by 0.065 mW; see the README, section Closed and open). The
+static IR drop is 0.138% of the tile's 1% share; the top's, against its 2%
+share with the bumps of section Outline of the wide derivative in the
+specification, is 1.882% (13.2 mV, run top-wide-so-2): the east strip,
+with the densest of the top's own logic, lies farther from a VDD bump than
+in the square macro, where the drop is 1.376%.
 
 Placement and pins
 ------------------
@@ -356,20 +357,21 @@ and gives it as a share of the 0.7 V supply.
      - tile-so-9
    * - ``xtc_top``
      - 2%
-     - 1.303% (9.12 mV)
-     - top-so-6, on the layout of run top-10
+     - 1.376% (9.63 mV)
+     - top-so-7, on the layout of run top-11
    * - both levels
      - 3%
-     - 1.47%
+     - 1.54%
      -
 
 On the bench's workload at the typical corner, in functional mode at
-1.0 GHz, each tile draws 7.10 mW (run tile-so-9) and the macro 125.92 mW,
-of which 113.68 mW are in the 16 tiles and 12.24 mW in the top's own cells
-(run top-so-6). Release 1.2 drew 7.07 and 125.93 mW, release 1.1 8.12
-and 142.6 mW. At the 1.1 GHz grade the same workload at 0.909 ns draws
-7.71 mW a tile (run tile1100-so-1) and 136.79 mW for the macro (run
-top1100-so-1); no other grade figure was measured. A chip's power budget
+1.0 GHz, each tile draws 7.10 mW (run tile-so-9) and the macro 126.45 mW,
+of which 113.68 mW are in the 16 tiles and 12.77 mW in the top's own cells
+(run top-so-7). Release 1.4 drew 125.92 mW, release 1.2 7.07 and
+125.93 mW, release 1.1 8.12 and 142.6 mW. At the 1.1 GHz grade the same
+workload at 0.909 ns draws 7.71 mW a tile (run tile1100-so-1) and
+137.36 mW for the macro (run top1100-so-4); no other grade figure was
+measured. A chip's power budget
 should take the macro's figure at its grade for a busy link; the workload
 holds the symbols valid in almost every cycle and adapts in about a third
 of them. The document Power gives the breakdown by class and unit, and the
@@ -415,12 +417,12 @@ the whole array gives:
      - skew
      - registers
    * - SS
-     - 546.8 ps
-     - 77.8 ps
+     - 568.2 ps
+     - 68.5 ps
      - 25,918
    * - FF
-     - 323.1 ps
-     - 37.0 ps
+     - 343.0 ps
+     - 45.9 ps
      - 25,918
 
 The figures are the same at both grades (``make top-clock-check`` runs at
@@ -428,7 +430,8 @@ both periods). Release 1.2's tile clock arrives about 35 ps later at SS
 than release 1.1's, because its leaves take up to 30 sinks from smaller
 buffers to save power, and the top follows it (release 1.1: 518.6 and
 77.8 ps at SS, 310.5 and 35.5 ps at FF; release 1.2: 550.2 and 78.9 ps at
-SS, 343.0 and 57.0 ps at FF).
+SS, 343.0 and 57.0 ps at FF; releases 1.3 and 1.4: 546.8 and 77.8 ps at
+SS, 323.1 and 37.0 ps at FF).
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -453,49 +456,50 @@ the routed top and tile netlists with each tile copy's own parasitics.
    * - ``clk``
      - ``adc_*``, ``tx_*``
      - 114
-     - 440.1 / 471.0 / 487.1
-     - 267.8 / 288.8 / 299.6
+     - 471.6 / 480.8 / 486.6
+     - 290.3 / 294.6 / 298.6
    * - ``clk``
      - ``err_*``
      - 9
-     - 447.8 / 456.1 / 478.0
-     - 269.2 / 276.4 / 291.7
+     - 469.1 / 475.2 / 479.0
+     - 282.3 / 287.5 / 293.1
    * - ``clk``
      - ``out_*``
      - 97
-     - 438.3 / 452.6 / 470.7
-     - 272.3 / 282.7 / 295.8
+     - 467.4 / 478.2 / 492.6
+     - 285.1 / 296.1 / 309.1
    * - ``clk``
      - all ports
      - 220
-     - 438.3 / 462.3 / 487.1
-     - 267.8 / 285.6 / 299.6
+     - 467.4 / 479.4 / 492.6
+     - 282.3 / 294.9 / 309.1
    * - ``clk``
      - the top's own registers, all
      - 2,430
-     - mean 466.3
-     - mean 287.7
+     - mean 483.6
+     - mean 297.8
    * - ``hclk``
      - AHB-Lite inputs and ``hresetn``
      - 86
-     - 89.8 / 97.8 / 105.4
-     - 48.6 / 54.6 / 60.8
+     - 91.0 / 102.3 / 108.9
+     - 49.2 / 56.6 / 61.2
    * - ``hclk``
      - AHB-Lite outputs
      - 57
-     - 90.5 / 100.0 / 105.4
-     - 49.2 / 56.3 / 60.8
+     - 91.0 / 106.2 / 108.9
+     - 49.2 / 59.1 / 61.2
    * - ``hclk``
      - all ports
      - 88
-     - 89.8 / 97.6 / 105.4
-     - 48.6 / 54.4 / 60.8
+     - 91.0 / 102.2 / 108.9
+     - 49.2 / 56.6 / 61.2
 
-The port registers of ``clk`` spread over 48.8 ps at SS and 31.8 ps at FF,
-and those of ``hclk`` over 15.6 ps and 12.3 ps, in run top-10, at both
-grades. Release 1.3's port registers of ``clk`` sit 7 ps earlier at SS
-than release 1.2's (mean 462.3 against 469.3 ps, release 1.1 430.7 ps), and
-a chip's retiming flops must be balanced to these figures. The figures come from
+The port registers of ``clk`` spread over 25.2 ps at SS and 26.9 ps at FF,
+and those of ``hclk`` over 17.9 ps and 12.1 ps, in run top-11, at both
+grades. Release 1.5's port registers of ``clk`` sit 17 ps later at SS
+than those of releases 1.3 and 1.4 (mean 479.4 against 462.3 ps, release
+1.2 469.3 ps, release 1.1 430.7 ps), and a chip's retiming flops must be
+balanced to these figures. The figures come from
 ``make top-clock-check``, which finds the port registers by the fan-out
 cones of the input ports and the fan-in cones of the output ports, and
 fails when a group of ports reaches no register.
@@ -542,8 +546,8 @@ Port timing
 The input and output delays of the functional mode count from the mean
 clock arrival at the registers, not from the clock pin. The constraints
 take as their reference the register of the top whose arrival is nearest
-the mean of the top's own registers on that clock (432.0 ps for ``clk`` at
-SS in the table above). The port registers lie within 22.4 ps of that mean
+the mean of the top's own registers on that clock (483.6 ps for ``clk`` at
+SS in the table above). The port registers lie within 16.2 ps of that mean
 at SS. The minimum delays of 0 mean that a neighbour's data must not change
 before the clock reaches that reference.
 
@@ -744,7 +748,8 @@ Hand-off views
      - every file with its size and SHA-256
 
 The views are written by ``make handoff`` from the routed layouts (runs
-top-10 and tile-10 for release 1.3).
+top-11 and tile-10 for release 1.5, and wide-6 and wide-1 for the wide
+outline).
 
 Accuracy of the timing views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -801,13 +806,13 @@ combinational arcs from ``hresetn``, ``hwdata[12:8]`` and ``test_mode`` to
 at the AHB-Lite address-phase inputs.
 
 Flat timing of both routed netlists is the stricter analysis of the
-macro's inside. On the layout of run top-10 the sign-off command, which
-times the tiles by their views, gave +106.9 ps of setup at SS and +6.6 ps
-of hold at FF at 1.0 GHz (run top-so-6) and +15.9 ps of setup at
-the 1.1 GHz grade (run top1100-so-1). Flat timing gave +91.3 ps and
-+0.3 ps of setup at the two periods, the latter on an ``out_data`` port
-path, and +29.4 ps of hold at SS and +10.5 ps at FF (release 1.2, run
-top-9: +23.7 and +10.1 ps at sign-off, flat +3.7 and +10.5 ps). Since
+macro's inside. On the layout of run top-11 the sign-off command, which
+times the tiles by their views, gave +100.1 ps of setup at SS and +11.1 ps
+of hold at FF at 1.0 GHz (run top-so-7) and +9.1 ps of setup at
+the 1.1 GHz grade (run top1100-so-4). Flat timing gave +82.6 ps and
++9.8 ps of setup at the two periods, the latter on an ``out_data`` port
+path, and +29.4 ps of hold at SS and +10.9 ps at FF (release 1.4, run
+top-10: +106.9 and +6.6 ps at sign-off, flat +91.3, +0.3 and +10.5 ps). Since
 release 1.3 flat timing starts the port budgets from the mean clock
 arrival at the top's own registers, as the sign-off does; release 1.2's
 flat timing also counted the tiles' registers, which put its reference
@@ -820,7 +825,7 @@ comparison is in the run record Tile: constraints against flat timing.
 .. include:: stage_slack_1100.rst
 
 The tables above come from ``make doc-stage-slack`` on the layout of run
-top-10 (release 1.3), at each grade's period.
+top-11 (release 1.5), at each grade's period.
 
 Verification
 ------------
@@ -833,41 +838,49 @@ Verification
      - result
      - run
    * - sign-off command, tile
-     - SIGNOFF PASS at 1.0 GHz with the power goal (7.10 mW); SIGNOFF OPEN
-       at the grade, only its power goal at 0.909 ns open (7.71 mW)
-     - tile-so-9, tile1100-so-1, signoff-5
+     - SIGNOFF PASS at 1.0 GHz with the power goal (7.10 mW) and at the
+       grade (7.71 mW against 8.03 mW)
+     - tile-so-9, tile1100-so-2
    * - sign-off command, top
-     - SIGNOFF PASS at 1.0 GHz with the power goal (125.92 mW); SIGNOFF OPEN at the grade, only its power goal at 0.909 ns (136.79 mW) and the level check that follows the tile's open
-     - top-so-6, top1100-so-1, signoff-5
+     - SIGNOFF PASS at 1.0 GHz with the power goal (126.45 mW) and at the
+       grade (137.36 mW against 140.8 mW)
+     - top-so-7, top1100-so-4
+   * - sign-off command, wide outline
+     - SIGNOFF PASS on the tile (7.2007 mW) and the top (127.94 mW)
+     - tile-wide-so-3, top-wide-so-2
    * - DRC of the top
      - no violation outside the classes that stock blocks also show, in
        the windows that the sign-off command draws by default
-     - top-so-6; release 1.2 and 1.0 in further draws (run record Top:
+     - top-so-7; release 1.2 and 1.0 in further draws (run record Top:
        DRC)
    * - LVS
      - passes, with the tiles traced only to their pins
-     - top-so-6
+     - top-so-7
    * - flat timing of both routed netlists
-     - setup at SS +91.3 ps at 1.0 ns and +0.3 ps at 0.909 ns (an
-       ``out_data`` port path), hold +29.4 ps at SS and +10.5 ps at FF
-     - top-10
+     - setup at SS +82.6 ps at 1.0 ns and +9.8 ps at 0.909 ns (an
+       ``out_data`` port path), hold +29.4 ps at SS and +10.9 ps at FF
+     - top-11
    * - clock array and port registers
-     - 546.8 ps insertion and 77.8 ps skew at SS, 323.1 ps and 37.0 ps at
+     - 568.2 ps insertion and 68.5 ps skew at SS, 343.0 ps and 45.9 ps at
        FF, at both periods
-     - top-10
+     - top-11
+   * - the routed top against the RTL, tiles as black boxes
+     - equivalent, in both outlines (``make top-equiv``, ``make
+       wide-top-equiv``)
+     - top-11, wide-6
    * - scan shift simulation
      - passes through all 108 chains, through the gates on the tile chain
        inputs
-     - top-10
+     - top-11
    * - AHB-Lite port paths
      - no path from an input port to ``hreadyout``, ``hresp`` or ``hrdata``
        (19 in the release 1.0 top, where the check fails)
-     - top-10
+     - top-11
    * - hand-off views
      - abstract, read-back of the SDC of both grades and port arcs within
        10 ps; no arc from an input port to the AHB-Lite outputs but
        ``test_mode``'s
-     - top-10
+     - top-11
 
 The kit has no antenna rules, so no antenna check was made. The views have
 not been read by a chip-level flow.
@@ -879,9 +892,7 @@ Open items
   DRC over further draws gives how many), and LVS traces the tiles only to
   their pins.
 - Only the R0 placement of the macro was analysed.
-- At the 1.1 GHz grade the power goals of the locked limits are judged on
-  the workload at 0.909 ns, where the macro draws more than 128.0 mW; the
-  goals apply at 1.0 GHz, where the macro meets them (document Speed grade
-  of 1.1 GHz).
 - The grade's setup margins are small: flat timing at 0.909 ns keeps
-  +0.3 ps on the ``out_data`` ports.
+  +9.8 ps on the ``out_data`` ports.
+- The wide macro meets its power goal by 0.065 mW (127.94 of 128.0 mW),
+  and its top's IR drop is 1.882% of its 2% share.

@@ -185,6 +185,9 @@ The attempts and their figures are in ``runs/power-1.2.rst``.
 Release 1.3 keeps these goals at 1.0 GHz with its speed grade (document
 Speed grade of 1.1 GHz): 7.1049 mW a tile (run tile-so-9) and 125.92 mW
 for the macro, of which 12.24 mW in the top's own cells (run top-so-6).
-The pages Power of xtc_tile and Power of xtc_top now show these runs.
+Release 1.5 lays the top out again from its changed RTL (run top-11): the
+macro draws 126.45 mW, of which 12.77 mW in the top's own cells (run
+top-so-7), within the goal of 128.0 mW. The page Power of xtc_tile shows
+run tile-so-9 and the page Power of xtc_top run top-so-7.
 Column 3's hop is a plain register since release 1.3, which closes case
 P1 without the 740 ps budget.

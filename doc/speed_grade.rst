@@ -363,3 +363,8 @@ is now the plain register of the other columns, so stage 7 rose from
 register stage. The grade's power at 1.0 GHz is 0.03 mW a tile over
 release 1.2's; the locked grade limits' power goals, judged at 0.909 ns,
 stay open (design review, case R1).
+
+The table and the paragraph above are the layout of release 1.3, which
+release 1.4 kept. Release 1.5 lays the top out again from its changed RTL
+(run top-11, closed at 909 ps by the same grade ECO) on the same tile; its
+figures at both grades are in the README and the integration notes.

@@ -209,57 +209,74 @@ Five layouts of the derivative were built (record Wide outline, release
 A power recovery after global routing was dropped before a layout: the
 stock step stops with two corners loaded, and the same repair called from
 a hook changed no cell, because the router's repairs already give spare
-slack to area and power. The derivative's layout is wide-2's.
+slack to area and power. The derivative's layout in release 1.4 is
+wide-2's; release 1.5 lays it out again from the changed RTL (wide-6,
+section Results).
 
 Results
 -------
 
 Sign-off runs tile-wide-so-3 and top-wide-so-1, and the own checks of
 ``make wide-own-checks``, on the layouts of wide-1 (tile) and wide-2
-(top). Slack is at SS with 5% OCV at 1.0 GHz and the specification's
-uncertainties; the per-stage table of the wide layout follows in section
-Per-stage slack at 1.0 GHz (``make wide-doc-stage-slack``).
+(top) for release 1.4. Release 1.5 lays the wide top out again from its
+changed RTL (run wide-6, sign-off run top-wide-so-2, the tile unchanged),
+and its column gives the derivative as it stands. Slack is at SS with 5%
+OCV at 1.0 GHz and the specification's uncertainties; the per-stage table
+of the current layout follows in section Per-stage slack at 1.0 GHz
+(``make wide-doc-stage-slack``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 22 34
+   :widths: 34 22 22 22
 
    * - stage or figure
      - plan
-     - wide-2
+     - wide-2 (release 1.4)
+     - wide-6 (release 1.5)
    * - partial-sum hop (7)
      - about +110 ps (review +145)
      - +52.5 ps
+     - +57.8 ps
    * - column registers (2)
      - about +235 ps (review +280)
      - +148.4 ps
+     - +57.0 ps
    * - tile input (3)
      - about +100 ps
      - +92.1 ps
+     - +141.5 ps
    * - the tile's stages (4 to 6)
      - +10 ps or more at the router
      - +25.0 ps flat, tile sign-off +15.2 ps
+     - the same tile: +25.0 ps flat, +15.2 ps
    * - ADC less the four sums (8)
      - about +60 ps before the ECO, then its margin
+     - +15.0 ps
      - +15.0 ps
    * - error-sign input ports
      - +5 to +20 ps
      - +93.9 ps
+     - +118.5 ps
    * - output ports
      - no estimate
      - +72.1 ps
+     - +145.6 ps
    * - hold at FF
      - closed by the same repair
      - +7.5 ps flat, +6.3 ps at sign-off
+     - +9.6 ps flat, +10.5 ps at sign-off
    * - insertion delay, skew at SS
      - 540 to 560 ps, 70 to 90 ps
      - 530.1 ps, 62.7 ps
+     - 537.1 ps, 62.3 ps
    * - IR drop, tile and top
      - 0.16% or less; about 1.5%
      - 0.138%, 1.901% (signoff-6)
+     - 0.138%, 1.882%
    * - power, tile and macro
      - about 7.07 mW and 126 mW
      - 7.2007 mW and 128.10 mW
+     - 7.2007 mW and 127.94 mW
 
 The top's ECO moves every LVT cell whose paths keep 20 ps of slack at
 1.0 GHz to RVT, down to its margin of 15 ps, so the stages that had slack
@@ -269,5 +286,8 @@ tile's Booth digit selects cross a body 16% wider (their wire grew from
 11,735 to 15,883 um and their repair buffers from 277 to 374) and the
 partial sums a 15% wider array, which together cost 2.2 mW against the
 2.08 mW that release 1.3 kept under the macro's goal.
+The layout of release 1.5 draws 0.17 mW less in the top's own cells
+(12.72 against 12.89 mW) with no measure taken for power, and so meets
+the macro's goal by 0.065 mW; the pending row of release 1.4 is removed.
 
 .. include:: stage_slack_wide.rst

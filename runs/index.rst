@@ -1042,6 +1042,114 @@ fill. The record named in the last column gives the paths and the fix.
      - 14,721, 17,340, 14,978, 17,807
      - -
      - release
+   * - top-11
+     - 037d9ca
+     - xtc_top
+     - routed on tile-10 from the RTL of release 1.5; grade ECO: 58 to SLVT, 1,881 to RVT; hold ECO 29 buffers; clock 568.2 / 68.5 ps at SS
+     - +15.1 at 909 (ECO's extraction); flat +82.6 at 1000, +9.8 at 909
+     - 0
+     - +29.4 / +10.9 (flat)
+     - 0
+     - 0
+     - 19,742
+     - 2,523.0
+     - core-reset-1.5
+   * - wide-6
+     - 037d9ca
+     - xtc_top_wide
+     - routed on wide-1's tile from the RTL of release 1.5; ECO 1,445 to RVT, 48 hold buffers; clock 537.1 / 62.3 ps at SS
+     - flat +15.0 (stage 8)
+     - 0
+     - +22.6 / +9.6 (flat)
+     - 0
+     - 0
+     - 17,950
+     - 2,513.5
+     - core-reset-1.5
+   * - tile-so-10
+     - 3a08cb5
+     - xtc_tile
+     - sign-off at 1.0 GHz on the rebuilt tile-10, record compared (PASS)
+     - +108.0
+     - 0
+     - +6.6 at FF
+     - -
+     - 0
+     - 14,721
+     - -
+     - core-reset-1.5
+   * - top-so-7
+     - 3a08cb5
+     - xtc_top
+     - sign-off at 1.0 GHz, layout top-11, recorded (PASS); 126.45 mW, own 12.77 mW; IR 1.376%
+     - +100.1
+     - 0
+     - +11.1 at FF
+     - -
+     - 0
+     - 19,742
+     - 2,523.0
+     - core-reset-1.5
+   * - top1100-so-3
+     - 3a08cb5
+     - xtc_top_1100
+     - sign-off at 0.909 ns, layout top-11, recorded, run before xtc_tile_1100 in this build: FAIL on power, IR, levels and goals for want of the tile's report; not counted
+     - +9.1
+     - 0
+     - +11.1 at FF
+     - -
+     - 0
+     - -
+     - -
+     - core-reset-1.5
+   * - tile-wide-so-4
+     - 3a08cb5
+     - xtc_tile_wide
+     - sign-off on the rebuilt wide-1 (PASS), figures of tile-wide-so-3
+     - +15.2
+     - 0
+     - +7.7 at FF
+     - -
+     - 0
+     - 14,978
+     - -
+     - core-reset-1.5
+   * - top-wide-so-2
+     - 3a08cb5
+     - xtc_top_wide
+     - sign-off, layout wide-6, recorded; FAIL on goals alone: the pending power row no longer failed (127.94 mW against 128.0 mW), and the row was removed; IR 1.882%
+     - +17.8
+     - 0
+     - +10.5 at FF
+     - -
+     - 0
+     - 17,950
+     - 2,513.5
+     - core-reset-1.5
+   * - tile1100-so-3
+     - 3a08cb5
+     - xtc_tile_1100
+     - sign-off at 0.909 ns on the rebuilt tile-10 (PASS), figures of tile1100-so-2
+     - +17.0
+     - 0
+     - +6.6 at FF
+     - -
+     - 0
+     - 14,721
+     - -
+     - core-reset-1.5
+   * - top1100-so-4
+     - 3a08cb5
+     - xtc_top_1100
+     - sign-off at 0.909 ns, layout top-11, recorded (PASS); 137.36 mW against 140.8 mW
+     - +9.1
+     - 0
+     - +11.1 at FF
+     - -
+     - 0
+     - 19,742
+     - 2,523.0
+     - core-reset-1.5
 
 Runs marked draft used the top's RTL while it was being written, before it
 was first committed.
