@@ -43,10 +43,11 @@ its grade from the hand-off views:
      - ``xtc_top_func_1100.sdc``, ``xtc_tile_func_1100.sdc``
      - ``xtc_top_shift_1100.sdc``, ``xtc_tile_shift.sdc``
 
-The files differ only in the period of ``clk`` (1.0 and 0.909 ns) and in
+The files differ only in the period of ``clk`` (1.0 and 0.909 ns), in
 the bounds of one core period on ``rst_n`` and on the clock-domain
-crossings, which follow it, also in shift mode. The port budgets are the
-same in ns at both grades. The clock tree and the port registers are the
+crossings, which follow it, also in shift mode, and in the functional
+budget of the core scan ports, a fifth of the period (200 and 181.8 ps).
+The other port budgets are the same in ns at both grades. The clock tree and the port registers are the
 same layout at both grades, so their arrivals (sections Clocks and Port
 registers) hold for both. Power is given at 1.0 GHz, where the goals
 apply, and at 1.1 GHz as the grade levels' sign-off measured it (section
@@ -522,8 +523,10 @@ in the document Interface, section Resets.
 A normal start is:
 
 1. Release ``hresetn``. The first AHB transfer after it is answered
-   normally, but the mailbox stays BUSY for at least three ``hclk``
-   cycles, so poll BUSY low before the first write of MB_CMD.
+   normally, but the mailbox stays BUSY in the three ``hclk`` cycles
+   after the first rising edge with ``hresetn`` high and until the core's
+   acknowledge is seen low, so poll BUSY low before the first write of
+   MB_CMD.
 2. Release ``rst_n``. Send nothing valid on ``tx``, ``adc`` and ``err``
    at the seventh rising edge of ``clk`` after release. Transfers from the
    eighth edge on are accepted.
@@ -581,8 +584,8 @@ before the clock reaches that reference.
      - 1.6 / 0 ns
    * - ``scan_in[106:0]``, ``scan_out[106:0]``
      - ``clk``
-     - 200 / 0 ps, 800 / 0 ps in shift mode
-     - 200 / 0 ps, 800 / 0 ps in shift mode
+     - 200 / 0 ps (181.8 ps at 1.1 GHz), 800 / 0 ps in shift mode
+     - 200 / 0 ps (181.8 ps at 1.1 GHz), 800 / 0 ps in shift mode
    * - ``scan_in[107]``, ``scan_out[107]``
      - ``hclk``
      - 800 / 0 ps
@@ -590,8 +593,9 @@ before the clock reaches that reference.
 
 Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded
 with 5 fF in the macro's own timing. Shift mode keeps the budgets of the
-functional ports. ``rst_n`` has only a maximum delay of 1.0 ns to its
-synchronizers, and ``scan_en`` and ``test_mode`` are held constant in each
+functional ports. The core scan ports' budget is a fifth of the ``clk``
+period of the mode. ``rst_n`` has only a maximum delay of one core period
+to its synchronizers (1.0 ns, 0.909 ns at 1.1 GHz), and ``scan_en`` and ``test_mode`` are held constant in each
 mode. The derivation of the budgets is in the document Specification,
 section Timing budgets.
 
@@ -668,11 +672,11 @@ and ``scan_out[107:0]``, each of at most 250 flops and one clock.
    * - 96 to 106
      - ``clk``
      - the top's own core flops
-     - 215 or 216
+     - 220 or 221
    * - 107
      - ``hclk``
      - the top's own fabric flops
-     - 90
+     - 92
 
 The flops of a chain are ordered by location after the first global
 placement, so the order is read from the delivered netlist and is not fixed

@@ -229,9 +229,11 @@ Reset values:
    * - MB_CMD, MB_WDATA, MB_RDATA
      - 0
    * - MB_STATUS
-     - BUSY for at least three ``hclk`` cycles and until the core's
-       acknowledge is seen low, CORE_NOT_READY as the core is seen,
-       CORE_RESET as the section Mailbox says, otherwise 0
+     - BUSY 1 in the three ``hclk`` cycles that follow the first rising
+       edge with ``hresetn`` high, and longer until the core's acknowledge
+       is seen low (section Mailbox); CORE_NOT_READY as the core is seen,
+       which a fabric reset does not change; CORE_RESET as the section
+       Mailbox says; otherwise 0
 
 AHB-Lite slave
 --------------
@@ -305,9 +307,10 @@ not at all, as the section Mailbox says for any command in flight. A write
 of MB_WDATA or MB_STATUS whose data phase ends at an edge with ``hresetn``
 low has no effect. While ``hresetn`` is low no transfer is accepted. The
 first transfer whose address phase is sampled at an edge with ``hresetn``
-high is answered normally. The mailbox stays BUSY for at least three
-``hclk`` cycles after a fabric reset, so a write of MB_CMD is refused until
-BUSY clears.
+high is answered normally. The mailbox stays BUSY after a fabric reset,
+in the three ``hclk`` cycles that follow the first rising edge with
+``hresetn`` high and longer until the core's acknowledge is seen low
+(section Mailbox), so a write of MB_CMD is refused until BUSY clears.
 
 Release 1.0 answered every accepted transfer with no wait state. It
 decided a write of MB_CMD in its data phase, so ``hreadyout`` and ``hresp``
@@ -339,7 +342,10 @@ Registers
    * - 0x008
      - MB_RDATA
      - R
-     - [15:0] data of the last read command that completed; other bits read 0
+     - [15:0] read data, loaded when the fabric first sees the core's
+       acknowledge of a read command, while BUSY still reads 1, and
+       holding that command's data once BUSY reads 0 with DONE; other
+       bits read 0
    * - 0x00C
      - MB_STATUS
      - R/W
@@ -359,10 +365,11 @@ Targets and their addresses:
      - coefficient ADDR of tile TARGET, 16 bits
    * - 0 to 15
      - 31
-     - control word of tile TARGET: [3:0] STEP, [4] FREEZE
+     - control word of tile TARGET: [3:0] STEP, [4] FREEZE; other bits
+       read 0
    * - 16
      - 0
-     - ERR_LAG, [4:0]
+     - ERR_LAG, [4:0]; other bits read 0
    * - any other
      -
      - reads return 0, writes have no effect
@@ -381,7 +388,13 @@ update. With ``clk`` running at 1.0 GHz, BUSY clears within 20 cycles of
 The core is ready when it is out of reset and has seen the fabric's request
 low since its reset ended. CORE_NOT_READY is set while the fabric sees the
 core not ready, either from the core's ready level or from its own copy of
-``rst_n``. CORE_RESET sets whenever CORE_NOT_READY is set, and only
+``rst_n``. CORE_NOT_READY reads 1 within three ``hclk`` cycles after
+``rst_n`` falls, and a pending command is withdrawn at the next rising edge
+of ``hclk``; it reads 0 within three ``hclk`` cycles after edge 8 after
+``rst_n`` rises (edges as counted in section Resets). CORE_RESET sets
+whenever CORE_NOT_READY is set: it reads 1 from the ``hclk`` cycle after
+the one in which CORE_NOT_READY first reads 1, so one read can show
+CORE_NOT_READY 1 with CORE_RESET 0. Only
 software clears it, by writing 1 to it while the core is ready; a write
 that clears it while the core is not ready has no effect, and a fabric
 reset neither sets nor clears it. It therefore reads 1 after every core
@@ -401,10 +414,14 @@ ERROR.
 The holding registers and the core's read data register have no reset, and
 no reset enters their clock-gate enables. A reset of one domain therefore
 never changes a command or read data that the other domain is about to
-capture. A fabric reset cuts short any command in flight. The mailbox then stays BUSY
-for at least three ``hclk`` cycles and until the core's acknowledge is seen
-low. This covers a request that the core has already taken while ``clk``
-runs at its functional rate. With ``clk`` stopped or much slower, a command
+capture. A fabric reset cuts short any command in flight. BUSY then reads
+1 in the three ``hclk`` cycles that follow the first rising edge with
+``hresetn`` high, and longer until the core's acknowledge is seen low. When
+that hold ends, BUSY clears and DONE and ABORTED stay 0: a command cut
+short is not reported as done. A read command cut short does not load
+MB_RDATA, which reads 0 until the next read command completes. The hold
+covers a request that the core has already taken while ``clk`` runs at its
+functional rate. With ``clk`` stopped or much slower, a command
 cut short by a fabric reset can still be executed after BUSY has cleared,
 so software must not depend on that case.
 
@@ -419,9 +436,9 @@ clears it afterwards. Every tile is frozen after a core reset, so the
 canceller adds nothing but its loaded coefficients until software has
 written ERR_LAG and each tile's STEP and then cleared FREEZE. Adapting at
 the wrong ERR_LAG would pair errors with the wrong symbols and drive the
-later taps toward saturation. A write of STEP or FREEZE can act on updates already in
-the tile's pipeline, up to three cycles before the write is in place; which
-updates it catches is not defined.
+later taps toward saturation. A write of STEP or FREEZE can act on updates
+already in the tile's pipeline: each update that lands in the three core
+cycles before the write is in place uses the old or the new value.
 
 Requests that can meet
 ----------------------
@@ -464,7 +481,8 @@ Requests that can meet
      - executed as accepted or not at all; the mailbox is BUSY after the
        reset as the section Mailbox says
    * - write of STEP or FREEZE while updates are in the tile's pipeline
-     - the last three updates may or may not see the new value
+     - each update that lands in the three core cycles before the write is
+       in place uses the old or the new value
    * - core reset alone in mid-traffic
      - output invalid and zero from edge 7 or 8 after ``rst_n`` falls until
        the pipeline has refilled; every tile frozen; AHB registers keep
