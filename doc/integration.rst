@@ -844,14 +844,14 @@ Verification
    * - sign-off command, tile
      - SIGNOFF PASS at 1.0 GHz with the power goal (7.10 mW) and at the
        grade (7.71 mW against 8.03 mW)
-     - tile-so-9, tile1100-so-2
+     - tile-so-9, tile1100-so-2, signoff-8
    * - sign-off command, top
      - SIGNOFF PASS at 1.0 GHz with the power goal (126.45 mW) and at the
        grade (137.36 mW against 140.8 mW)
-     - top-so-7, top1100-so-4
+     - top-so-7, top1100-so-4, signoff-8
    * - sign-off command, wide outline
      - SIGNOFF PASS on the tile (7.2007 mW) and the top (127.94 mW)
-     - tile-wide-so-3, top-wide-so-2
+     - tile-wide-so-3, top-wide-so-2, signoff-8
    * - DRC of the top
      - no violation outside the classes that stock blocks also show, in
        the windows that the sign-off command draws by default

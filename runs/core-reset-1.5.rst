@@ -139,3 +139,13 @@ In the working build, one at a time, in this order:
 - top1100-so-4, ``xtc_top_1100``, recorded: SIGNOFF PASS; setup +9.1 ps at
   0.909 ns, hold +11.1 ps at FF, 137.36 mW against the grade's goal of
   140.8 mW (release 1.4: 136.79 mW), IR drop 1.502%.
+
+Release run
+-----------
+
+Run signoff-8, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of 0591ba3, gave SIGNOFF PASS at all six levels under the release
+bars and exited 0, with every record check passing on the figures above
+(``runs/release.rst``). A CI trial on a clean clone of the same commit,
+with an empty home folder, passed in 1,189 s beside it, ``make
+reset-order-test`` among its targets.

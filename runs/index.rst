@@ -1150,6 +1150,18 @@ fill. The record named in the last column gives the paths and the fix.
      - 19,742
      - 2,523.0
      - core-reset-1.5
+   * - signoff-8
+     - 0591ba3
+     - all six
+     - make signoff --release, clean checkout, release 1.5: every level PASS under the release bars, make signoff exit 0; 1 h 33 min beside a CI trial
+     - +108.0, +100.1, +17.0, +9.1, +15.2, +17.8
+     - 0
+     - +6.6, +11.1, +7.7, +10.5 at FF
+     - 0
+     - 0
+     - 14,721, 19,742, 14,978, 17,950
+     - -
+     - release, core-reset-1.5
 
 Runs marked draft used the top's RTL while it was being written, before it
 was first committed.

@@ -1,6 +1,56 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Run signoff-8 made ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of commit 0591ba3 beside the specification's lock, with an empty
+build folder and an empty home folder, in 1 hour 32 minutes 52 seconds
+(exit 0; a CI trial on another clean clone shared the machine for 20 of
+them). It built the tile's synthesis and the workload's port activity,
+both outlines' tiles (the layouts of tile-10 and wide-1) and tops (the
+layouts of top-11 and wide-6, from the changed RTL), signed off the square
+levels at both grades and then the wide levels, ran the own checks and
+wrote the hand-off views of each outline, then the full bench regression
+and its fault and the power tables. No level had a pending row, so every
+level ran under the release bars::
+
+  SIGNOFF PASS xtc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS xtc_tile_1100: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SCAN SHIFT PASS: 108 chains
+  insertion 568.2 ps (limit 600.0), skew 68.5 ps (limit 100.0)
+  setup WNS 9.8 ps, TNS 0.0 ps
+  Verdict: EQUIVALENT (exit 0): ... boxes, compared at their pins alone: 16
+  PASS  record       44 of 44 items passed, 0 s
+  SIGNOFF PASS xtc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS xtc_top_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  build/handoff/xtc_top_slow.lib: 40 arcs to hreadyout hresp hrdata*, all from hclk or allowed
+  SIGNOFF PASS xtc_tile_wide: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SCAN SHIFT PASS: 108 chains
+  insertion 537.1 ps (limit 600.0), skew 62.3 ps (limit 100.0)
+  setup WNS 15.0 ps, TNS 0.0 ps
+  Verdict: EQUIVALENT (exit 0): ... boxes, compared at their pins alone: 16
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  record       44 of 44 items passed, 0 s
+  SIGNOFF PASS xtc_top_wide: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  build/handoff_wide/xtc_top_slow.lib: 40 arcs to hreadyout hresp hrdata*, all from hclk or allowed
+  pass +test=fabric_reset
+  runs took 49 s
+  xtc_top_wide: SIGNOFF PASS xtc_top_wide: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  make signoff: SIGNOFF PASS at every level under the bars asked for (--release)
+
+The record checks compared every figure with ``runs/signoff.csv`` as
+recorded by top-so-7, top1100-so-4 and top-wide-so-2, so the rebuilt
+layouts gave the figures of the working runs: setup +100.1, +9.1 and
++17.8 ps at the tops, hold +11.1, +11.1 and +10.5 ps at FF, 126.45,
+137.36 and 127.94 mW for the macro, IR drop 1.376%, 1.502% and 1.882%, and
+the tiles' figures of release 1.4. The RTL check of ``xtc_top`` rests 88
+of 8,513 compare points on its random cycles, and that of ``xtc_top_wide``
+96 of 7,937. The power pages came out with the same figures; only their
+header names no run. Commits after 0591ba3 change documents and records
+only.
+
 Release 1.4
 -----------
 
