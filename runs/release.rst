@@ -47,9 +47,11 @@ layouts gave the figures of the working runs: setup +100.1, +9.1 and
 137.36 and 127.94 mW for the macro, IR drop 1.376%, 1.502% and 1.882%, and
 the tiles' figures of release 1.4. The RTL check of ``xtc_top`` rests 88
 of 8,513 compare points on its random cycles, and that of ``xtc_top_wide``
-96 of 7,937. The power pages came out with the same figures; only their
-header names no run. Commits after 0591ba3 change documents and records
-only.
+96 of 7,937. The tops' mutant draws caught 29 of 30 and 17 of 20 in
+control logic, against 18 of 20 in top-so-7: the delay-line gate of tile 9
+survived here as well, one of the survivors listed in ``tb/README.rst``.
+The power pages came out with the same figures; only their header names no
+run. Commits after 0591ba3 change documents and records only.
 
 Release 1.4
 -----------
